@@ -39,8 +39,9 @@ step factors       unsigned Q4.12 (``alpha``,      2^-12
 twiddles           Q2.14                           2^-14
 =================  ==============================  ====================================
 
-Every rounding in the datapath is round half up: add ``2^(k-1)`` and shift
-right arithmetically by ``k``. Every result that is narrowed to 16 bits is
+Every rounding in the datapath is round half up (add ``2^(k-1)`` and shift
+right arithmetically by ``k``), except the FFT's halvings, which round half
+to even. Every result that is narrowed to 16 bits is
 saturated to ``[-32768, 32767]``. ``sat16`` below means this saturation and
 ``rnd(v, k)`` means ``(v + 2^(k-1)) >> k``.
 
@@ -138,7 +139,12 @@ block base ``B`` and each ``n`` from 0 to ``L/4 - 1``, with
         y3 = tw(y3, 3n * 64/L)
     x[B+n], x[B+n+L/4], x[B+n+L/2], x[B+n+3L/4] = y0, y1, y2, y3
 
-``h(v)`` is ``sat16(rnd(v, 1))`` on each part. ``tw(y, k)`` multiplies by
+``h(v)`` halves each part with round half to even,
+``sat16((v + ((v >> 1) & 1)) >> 1)``. Round half up would add a quarter LSB
+on average at each of the twelve halvings of a position, and this bias
+collects in row 0 and column 0 of the difference (about 470 LSB at sample
+(0, 0) on random frames), so the halvings round to even and the bias stays
+under one LSB. ``tw(y, k)`` multiplies by
 the twiddle ``W(k) = (round(16384 cos(2 pi k/64)), round(-16384 sin(2 pi k/64)))``
 and narrows each part as ``sat16(rnd(v, 14))``. ``round`` here is the
 nearest integer, half away from zero, and the table is computed once in

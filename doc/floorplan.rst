@@ -1,0 +1,117 @@
+======================
+Floorplan and clocking
+======================
+
+The engine is a long, narrow block between the frame pre-processor to the
+north and the host fabric to the south. Partitions stand side by side from
+west to east above a bus corridor that runs the whole length, and the hub
+sits between the western tile pair and ``spectral`` so that every bus to a
+tile or to ``spectral`` starts in the hub.
+
+Outline
+=======
+
+Coordinates are in um from the die's south-west corner.
+
+================  ============  =====  ==============================================================================
+region            x             width  contents
+================  ============  =====  ==============================================================================
+west strip        0 to 12       12     register port logic; clock, reset and scan pins
+``u_tile0`` (MY)  12 to 252     240    16 SRAMs
+``u_tile1`` (MY)  264 to 504    240    16 SRAMs
+hub               516 to 580    64     scheduler, crossbars, probe store (4 SRAMs), register file, reset synchronizer
+``u_spectral``    592 to 960    368    FFT, modulus replacement, 24 SRAMs
+``u_tile2`` (R0)  972 to 1212   240    16 SRAMs
+``u_tile3`` (R0)  1224 to 1464  240    16 SRAMs
+================  ============  =====  ==============================================================================
+
+The base die is 1,464 x 236 um (6.2 to 1). The corridor takes the bottom
+28 um over the whole length. Partitions are 204 um tall and stand on the
+corridor, with 12 um channels between them.
+
+In the revised outline the frame pre-processor takes a strip of 8% of the
+height along the north edge, so the north edge moves down by 18.9 um. Every
+partition keeps its x range and loses that height (204 to 185 um), which
+raises its utilization by 204 / 185 = 1.103. The base partitions are sized at
+59.5% at most, so the revision stays at 65.6%, under the 66% limit. North
+pins move down with the edge and keep their order and x positions. West and
+south pins do not move.
+
+Corridor and pins
+=================
+
+Top signals over a partition can only use M7, which runs north-south in
+ASAP7, so every east-west top wire runs in the corridor on M4 and M6 with its
+repeaters placed there. West of the hub the corridor carries the buses of two
+tiles (about 460 wires), the register port and scan.
+
+A tile's pins are on its south edge at its hub end; the western pair is
+mirrored (MY) so that both pairs face the hub. ``spectral`` has its
+``ew_``, ``df_`` and ``cfg_`` pins on its south edge at its west end and its
+``amp_`` pins on its north edge, under the top's amplitude pins.
+
+=============================================  =========================
+top pins                                       edge
+=============================================  =========================
+``amp_*``                                      north, above ``spectral``
+``pos_*``                                      north, above the hub
+``objin_*``, ``objout_*``                      south, at the hub
+register port, clocks, resets, scan            west
+=============================================  =========================
+
+Partitions
+==========
+
+A tile puts its SRAMs in two rows of eight, as four facing pairs per row
+with a 26 um pin channel between the macros of a pair. The complex
+multipliers stand in those channels next to the macros they serve, and the
+band between the rows carries east-west routing. The top row is flipped in y
+so that address and clock pins face the band. ``spectral`` does the same with
+twelve macros a row. In the revision the band shrinks from about 32 to
+13 um, so no multiplier may depend on it for placement.
+
+Partitions route up to M6 and the top up to M7. M8 and M9 carry power only.
+
+Timing budgets
+==============
+
+The period is 740.7 ps. Each partition port is registered next to its pin,
+and its budget gives 80% of the period to the outside of the port (592.6 ps),
+which leaves 148 ps inside. A hop between a hub register and a tile register
+then has
+
+    740.7 - 22 - 60 - 2 x 148 = 362 ps,
+
+where 22 ps is the setup uncertainty and 60 ps the 5% OCV on about 600 ps of
+clock that the hub and a far tile do not share. The farthest tile pin is
+644 um from the hub, which takes about 250 ps on M6 with repeaters.
+
+Stream ports are timed from the mean clock arrival at their port registers
+(north streams 300 ps, south streams 330 ps, register port 2.5 ns outside).
+The neighbours must clock their interface registers at that same arrival,
+which is published with each release.
+
+Clocking
+========
+
+``clk`` enters at the west edge, runs along the corridor to a root at the
+hub and is balanced at the registers, not at the partition pins. Each
+partition's insertion delay (about 300 ps) is read from its timing view, and
+the hub's registers get the same delay. SRAM clock pins hang on the register
+tree about 50 ps ahead of the flops that drive their inputs, so the macros'
+50 ps input hold is met by the tree and the read path gains the same time.
+
+``reg_clk`` drives only the register port logic in the west strip and the
+synchronizers of the handshake. In the ``shift`` mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz. Each clock domain has
+its own scan chains of at most 2,000 flops against the limit of 2,500.
+
+Power
+=====
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on
+M6. The top adds M7 straps over the whole die and M8 and M9 above. The 3%
+static drop is shared as 1.0% inside a partition and 2.0% at the top,
+because the drops of the two levels add. The top is analysed with each rail
+fed from bumps 50 um apart, each bump feeding 16 um of its M9 strap, and
+every SRAM is taken at 3 mW.
