@@ -130,7 +130,7 @@ block base ``B`` and each ``n`` from 0 to ``L/4 - 1``, with
 
     t0 = h(a + c)    t2 = h(a - c)
     t1 = h(b + d)    t3 = h(b - d)
-    t3 = -j * t3                      # (re, im) -> (im, -re), saturated
+    t3 = -j * t3                      # (re, im) -> (im, -re)
     y0 = h(t0 + t1)  y1 = h(t0 - t1)
     y2 = h(t2 + t3)  y3 = h(t2 - t3)
     if L > 4:
@@ -139,8 +139,10 @@ block base ``B`` and each ``n`` from 0 to ``L/4 - 1``, with
         y3 = tw(y3, 3n * 64/L)
     x[B+n], x[B+n+L/4], x[B+n+L/2], x[B+n+3L/4] = y0, y1, y2, y3
 
-``h(v)`` halves each part with round half to even,
-``sat16((v + ((v >> 1) & 1)) >> 1)``. Round half up would add a quarter LSB
+``h(v)`` halves each part with round half to even and holds the result to
+``[-32767, 32767]``: ``clamp((v + ((v >> 1) & 1)) >> 1, -32767, 32767)``.
+The symmetric limit lets the -j and +j turns swap parts without a
+saturating negation. Round half up would add a quarter LSB
 on average at each of the twelve halvings of a position, and this bias
 collects in row 0 and column 0 of the difference (about 470 LSB at sample
 (0, 0) on random frames), so the halvings round to even and the bias stays
@@ -164,7 +166,7 @@ bit-reversed input order and natural output order. Stages run at
         y3 = tw(y3, -3n * 64/L)
     t0 = h(y0 + y1)  t1 = h(y0 - y1)
     t2 = h(y2 + y3)  t3 = h(y2 - y3)
-    t3 = +j * t3                      # (re, im) -> (-im, re), saturated
+    t3 = +j * t3                      # (re, im) -> (-im, re)
     a = h(t0 + t2)   c = h(t0 - t2)
     b = h(t1 + t3)   d = h(t1 - t3)
 

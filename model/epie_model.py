@@ -150,7 +150,11 @@ def rnd_even(value):
 
 
 def _h(value):
-    return sat16(rnd_even(value), "fft")
+    halved = rnd_even(value)
+    clipped = np.count_nonzero((halved > 32767) | (halved < -32767))
+    if clipped:
+        saturations["fft"] += int(clipped)
+    return np.clip(halved, -32767, 32767)
 
 
 def _add(a, b):
