@@ -35,7 +35,7 @@ module cordic_lane (
   // Flip into the right half plane
   logic signed [15:0] sample_re;
   logic signed [15:0] sample_im;
-  logic [16:0]        x_flipped;
+  logic [15:0]        x_flipped;
   logic signed [16:0] y_flipped;
   logic [16:0]        x [13];
   logic signed [16:0] y [13];
@@ -46,12 +46,12 @@ module cordic_lane (
 
   always_ff @(posedge clk) begin
     flip[1] <= sample_re < 0;
-    x_flipped <= (sample_re < 0) ? 17'(-17'(sample_re)) : 17'(sample_re);
+    x_flipped <= (sample_re < 0) ? 16'(-17'(sample_re)) : 16'(sample_re);
     y_flipped <= (sample_re < 0) ? -17'(sample_im) : 17'(sample_im);
     flip[15:2] <= flip[14:1];
   end
 
-  assign x[0] = x_flipped;
+  assign x[0] = 17'(x_flipped);
   assign y[0] = y_flipped;
 
   // Amplitude scaling: u0 = rnd(as * 19898, 15) with as = a << t or

@@ -294,35 +294,26 @@ module fft_engine (
 
     // L=16 twiddles, none on lane 0
     if (L != 0) begin : g_tw16
-      logic [65:0] twiddle16_fwd;
-      logic [65:0] twiddle16_inv;
-
-      fft_rom16 u_rom16_fwd (
-        .lane    (2'(L)),
-        .inverse (1'b0),
-        .quarter (control.fwd_quarter),
-        .twiddle (twiddle16_fwd)
+      fft_twiddle16 #(
+        .LANE    (L),
+        .INVERSE (1'b0)
+      ) u_twiddle16_fwd (
+        .clk           (clk),
+        .quarter_early (control.fwd_quarter),
+        .sample_early  (stage[n][FWD_TW16]),
+        .sample        (stage[n][FWD_TW16+1]),
+        .product       (product16_fwd)
       );
 
-      fft_rom16 u_rom16_inv (
-        .lane    (2'(L)),
-        .inverse (1'b1),
-        .quarter (control.inv_quarter),
-        .twiddle (twiddle16_inv)
-      );
-
-      fft_twiddle u_twiddle16_fwd (
-        .clk     (clk),
-        .sample  (stage[n][FWD_TW16]),
-        .twiddle (twiddle16_fwd),
-        .product (product16_fwd)
-      );
-
-      fft_twiddle u_twiddle16_inv (
-        .clk     (clk),
-        .sample  (stage[n][INV_TW16]),
-        .twiddle (twiddle16_inv),
-        .product (product16_inv)
+      fft_twiddle16 #(
+        .LANE    (L),
+        .INVERSE (1'b1)
+      ) u_twiddle16_inv (
+        .clk           (clk),
+        .quarter_early (control.inv_quarter),
+        .sample_early  (stage[n][INV_TW16]),
+        .sample        (stage[n][INV_TW16+1]),
+        .product       (product16_inv)
       );
     end else begin : g_no_tw16
       assign product16_fwd = stage[n][FWD_TW16+1];
