@@ -428,6 +428,17 @@ module epie_engine
   assign engine_idle = sched_idle && position_empty && !walker_busy;
 
   // object tiles with their hub output and input registers
+  logic [2:0]  tile_dn_op [4];
+  logic [5:0]  tile_dn_col [4];
+  logic [7:0]  tile_dn_row [4];
+  logic        tile_dn_last [4];
+  logic [15:0] tile_dn_beta [4];
+  logic [63:0] tile_dn_probe [4];
+  logic [63:0] tile_dn_data [4];
+  logic        tile_up_valid [4];
+  logic [63:0] tile_up_data [4];
+  logic        tile_up_done [4];
+
   for (genvar t = 0; t < 4; t++) begin : g_tile
     logic [2:0]  dn_op_q;
     logic [5:0]  dn_col_q;
@@ -470,24 +481,16 @@ module epie_engine
       dn_data_q <= load_here ? load_data[127:64] : diff_tiles[64*t +: 64];
     end
 
-    obj_tile u_tile (
-      .clk       (clk),
-      .rst_n     (tile_rst_n[t]),
-      .scan_en   (scan_en),
-      .test_mode (test_mode),
-      .scan_in   (scan_in[6*t +: 6]),
-      .scan_out  (scan_out[6*t +: 6]),
-      .dn_op     (dn_op_q),
-      .dn_col    (dn_col_q),
-      .dn_row    (dn_row_q),
-      .dn_last   (dn_last_q),
-      .dn_beta   (dn_beta_q),
-      .dn_probe  (dn_probe_q),
-      .dn_data   (dn_data_q),
-      .up_valid  (up_valid),
-      .up_data   (up_data),
-      .up_done   (up_done)
-    );
+    assign tile_dn_op[t] = dn_op_q;
+    assign tile_dn_col[t] = dn_col_q;
+    assign tile_dn_row[t] = dn_row_q;
+    assign tile_dn_last[t] = dn_last_q;
+    assign tile_dn_beta[t] = dn_beta_q;
+    assign tile_dn_probe[t] = dn_probe_q;
+    assign tile_dn_data[t] = dn_data_q;
+    assign up_valid = tile_up_valid[t];
+    assign up_data = tile_up_data[t];
+    assign up_done = tile_up_done[t];
 
     always_ff @(posedge clk) begin
       if (!hub_rst_n) begin
@@ -507,6 +510,82 @@ module epie_engine
     assign up_done_q[t] = up_done_reg;
     assign up_data_q[64*t +: 64] = up_data_reg;
   end
+
+  obj_tile u_tile0 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[0]),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[5:0]),
+    .scan_out  (scan_out[5:0]),
+    .dn_op     (tile_dn_op[0]),
+    .dn_col    (tile_dn_col[0]),
+    .dn_row    (tile_dn_row[0]),
+    .dn_last   (tile_dn_last[0]),
+    .dn_beta   (tile_dn_beta[0]),
+    .dn_probe  (tile_dn_probe[0]),
+    .dn_data   (tile_dn_data[0]),
+    .up_valid  (tile_up_valid[0]),
+    .up_data   (tile_up_data[0]),
+    .up_done   (tile_up_done[0])
+  );
+
+  obj_tile u_tile1 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[1]),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[11:6]),
+    .scan_out  (scan_out[11:6]),
+    .dn_op     (tile_dn_op[1]),
+    .dn_col    (tile_dn_col[1]),
+    .dn_row    (tile_dn_row[1]),
+    .dn_last   (tile_dn_last[1]),
+    .dn_beta   (tile_dn_beta[1]),
+    .dn_probe  (tile_dn_probe[1]),
+    .dn_data   (tile_dn_data[1]),
+    .up_valid  (tile_up_valid[1]),
+    .up_data   (tile_up_data[1]),
+    .up_done   (tile_up_done[1])
+  );
+
+  obj_tile u_tile2 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[2]),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[17:12]),
+    .scan_out  (scan_out[17:12]),
+    .dn_op     (tile_dn_op[2]),
+    .dn_col    (tile_dn_col[2]),
+    .dn_row    (tile_dn_row[2]),
+    .dn_last   (tile_dn_last[2]),
+    .dn_beta   (tile_dn_beta[2]),
+    .dn_probe  (tile_dn_probe[2]),
+    .dn_data   (tile_dn_data[2]),
+    .up_valid  (tile_up_valid[2]),
+    .up_data   (tile_up_data[2]),
+    .up_done   (tile_up_done[2])
+  );
+
+  obj_tile u_tile3 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[3]),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[23:18]),
+    .scan_out  (scan_out[23:18]),
+    .dn_op     (tile_dn_op[3]),
+    .dn_col    (tile_dn_col[3]),
+    .dn_row    (tile_dn_row[3]),
+    .dn_last   (tile_dn_last[3]),
+    .dn_beta   (tile_dn_beta[3]),
+    .dn_probe  (tile_dn_probe[3]),
+    .dn_data   (tile_dn_data[3]),
+    .up_valid  (tile_up_valid[3]),
+    .up_data   (tile_up_data[3]),
+    .up_done   (tile_up_done[3])
+  );
 
   // spectral partition with its hub output and input registers
   logic       ew_valid_q;
