@@ -1,0 +1,9 @@
+# Simulator commands for the testbench and the short four-state checks
+
+SIM_VERSION := $(shell poppy --version 2>/dev/null | head -1)
+
+# A run: $(call sim_run,FILELIST,TOP,PLUSARGS)
+sim_run = poppy sim -f $(1) --top $(2) --threads 1 $(3)
+
+# The same bench in Verilator, as the sign-off command builds it
+VERILATOR_RUN = verilator --binary --timing --assert -j 4 -Wno-fatal

@@ -1,0 +1,17 @@
+# Tool commands, for the flow's make rules
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+
+# Synthesis: tools/synth.tcl LEVEL SDC OUT_DIR RTL_FILES..
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# Layout: a stage script, in batch
+PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
+
+# Design-rule repair at placement, with the layout tool's own option for
+# ports under case analysis
+PLACE_REPAIR_HOOK := tools/place_repair.tcl
+
+# Pictures need OpenROAD's own GUI renderer
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
