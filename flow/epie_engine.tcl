@@ -1,0 +1,62 @@
+# Engine top: outline, partitions, probe store and pins
+
+# Outline
+set width 1464.0
+set height [dict get {base 236.0 revision 217.1} $outline]
+set corridor 28.0
+set partition_height [dict get {base 204.0 revision 185.1} $outline]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Partitions stand on the corridor. The tiles face the hub with their pins,
+# so the western pair is mirrored. The mirrored tiles start at 12.024 and
+# 264.024 um rather than 12 and 264, and spectral at 591.984 um with 16 nm
+# more width, which puts every partition pin on the top's M5 track grid.
+# They are placed through the database, since the rows end 6 nm short of
+# the die's east edge, where the last tile ends.
+proc place_partition {inst x y orientation} {
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus FIRM
+}
+set block [ord::get_db_block]
+set tiles {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    obj_tile { lappend tiles [list [$inst getName] $inst] }
+    spectral { set spectral $inst }
+  }
+}
+if {[llength $tiles] != 4} { error "[llength $tiles] tiles found, 4 expected" }
+foreach tile [lsort -dictionary -index 0 $tiles] x {12.024 264.024 972.0 1224.0} orientation {MY MY R0 R0} {
+  place_partition [lindex $tile 1] $x $corridor $orientation
+}
+place_partition $spectral 591.984 $corridor R0
+
+# Probe store in the hub, 516 to 580 um. Banks m and m+1 hold rows 2a and
+# 2a+1 of a vector, so 0 and 1 face each other across the hub's channel in
+# the south row and 2 and 3 in the north row, flipped in y.
+set hub_west 516.0
+set hub_east 580.0
+set bank *u_probe_store.g_bank?%d?.*
+set north_y [expr {$corridor + $partition_height - 84.0}]
+place_macro -macro_name [sram [format $bank 0]] -location [list $hub_west $corridor] -orientation MY -exact
+place_macro -macro_name [sram [format $bank 1]] -location [list [expr {$hub_east - 16.72}] $corridor] -orientation R0 -exact
+place_macro -macro_name [sram [format $bank 2]] -location [list $hub_west $north_y] -orientation R180 -exact
+place_macro -macro_name [sram [format $bank 3]] -location [list [expr {$hub_east - 16.72}] $north_y] -orientation MX -exact
+
+# North pins: amplitudes straight over spectral's own amp_ pins, positions
+# over the hub. Only their y follows the outline.
+place_edge_pins [sorted_ports amp_*] north M5 [expr {591.984 + 16.72 + 0.4}] 0.096
+place_edge_pins [sorted_ports pos_*] north M5 [expr {$hub_west + 8.0}] 0.096
+
+# South pins: load and unload streams under the hub
+set next [place_edge_pins [sorted_ports objin_*] south M5 [expr {$hub_west + 8.0}] 0.096]
+place_edge_pins [sorted_ports objout_*] south M5 [expr {$next + 1.0}] 0.096
+
+# West pins: clocks, resets and scan at the corridor, the register port
+# above it in the west strip
+set next [place_edge_pins {clk rst_n scan_en test_mode} west M4 2.0 0.096]
+place_edge_pins [concat [sorted_ports scan_in*] [sorted_ports scan_out*]] west M4 [expr {$next + 0.5}] 0.096
+set next [place_edge_pins {reg_clk reg_rst_n} west M4 [expr {$corridor + 2.0}] 0.096]
+place_edge_pins [sorted_ports {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}] west M4 [expr {$next + 0.5}] 0.096

@@ -1,0 +1,62 @@
+# Floorplan: outline, macros, pins and the scan flops
+
+source flow/setup.tcl
+source flow/scan.tcl
+source flow/pins.tcl
+
+# The one SRAM macro whose instance name, read without escapes, matches the
+# glob pattern
+proc sram {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [string match $pattern $name]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} { error "[llength $found] SRAMs match $pattern" }
+  return [lindex $found 0]
+}
+
+# Places SRAM pairs in two rows along the core, pairs 0 to N-1 in the south
+# row and N to 2N-1 in the north row, from west to east. In a pair the first
+# macro has its pins east and the second west, across the pair's pin channel
+# (one width a pair). The north row is flipped in y so that the address and
+# clock pins of both rows face the band between them.
+proc place_sram_pairs {pairs channels} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_height [expr {[$core yMax] / 1000.0}]
+  set width 16.72
+  set height 84.0
+  set count [llength $channels]
+  if {[llength $pairs] != 2 * $count} { error "[llength $pairs] SRAM pairs for [expr {2 * $count}] places" }
+  set place 0
+  foreach pair $pairs {
+    set column [expr {$place % $count}]
+    set x 0.0
+    foreach channel [lrange $channels 0 [expr {$column - 1}]] {
+      set x [expr {$x + 2 * $width + $channel}]
+    }
+    set north [expr {$place >= $count}]
+    set y [expr {$north ? $core_height - $height : 0.0}]
+    lassign $pair east_facing west_facing
+    place_macro -macro_name $east_facing -location [list $x $y] -orientation [expr {$north ? "R180" : "MY"}] -exact
+    set x [expr {$x + $width + [lindex $channels $column]}]
+    place_macro -macro_name $west_facing -location [list $x $y] -orientation [expr {$north ? "MX" : "R0"}] -exact
+    incr place
+  }
+}
+
+read_verilog $::env(NETLIST)
+link_design $level
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# Outline, macros and pins of the level
+source flow/$level.tcl
+
+# Scan flops in place of the plain ones, enables tied to scan_en
+swap_scan_flops [get_ports scan_en]
+
+report_design_area
+save_stage floorplan

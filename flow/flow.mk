@@ -1,0 +1,152 @@
+# Flow from synthesis through placement, one level and outline at a time:
+#   make place LEVEL=obj_tile OUTLINE=base
+
+LEVEL ?= obj_tile
+OUTLINE ?= base
+THREADS ?= 8
+LEVELS := obj_tile spectral epie_engine
+OUTLINES := base revision
+
+# Platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+THRESHOLDS := L R SL
+cell_libs = $(foreach vt,$(THRESHOLDS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call cell_libs,SS)
+FAST_LIBS := $(call cell_libs,FF)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# DFFHQx4 has no scan twin. Synthesis leaves scan flops and clock gates to
+# the RTL and the scan swap.
+DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* ICG*
+SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
+SYNTH_EFFORT ?= medium
+
+# Levels
+PARTITIONS := obj_tile spectral
+BLACK_BOXES_epie_engine := $(PARTITIONS)
+SCAN_CHAINS_obj_tile := clk {0 1 2 3 4 5}
+SCAN_CHAINS_spectral := clk {0 1 2 3 4 5 6 7 8 9}
+SCAN_CHAINS_epie_engine := clk {34 35 36 37 38} reg_clk {39}
+ROUTING_LAYERS_obj_tile := M2-M6
+ROUTING_LAYERS_spectral := M2-M6
+ROUTING_LAYERS_epie_engine := M2-M7
+PLACE_DENSITY_obj_tile ?= 0.60
+PLACE_DENSITY_spectral ?= 0.60
+PLACE_DENSITY_epie_engine ?= 0.60
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILE := constraints/$(LEVEL).sdc
+LEVEL_DIR := build/$(LEVEL)
+STAGE_DIR := $(LEVEL_DIR)/$(OUTLINE)
+NETLIST := $(LEVEL_DIR)/synth.v
+BLOCK_LEFS := $(if $(filter epie_engine,$(LEVEL)),$(foreach block,$(PARTITIONS),build/$(block)/$(OUTLINE)/$(block).lef))
+BLOCK_LIBS := $(if $(filter epie_engine,$(LEVEL)),$(foreach block,$(PARTITIONS),build/$(block)/$(OUTLINE)/$(block)_slow.lib))
+
+export LEVEL OUTLINE THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export BLOCK_LEFS BLOCK_LIBS DONT_USE_CELLS SDC_FILE STAGE_DIR NETLIST
+export SCAN_CHAINS := $(SCAN_CHAINS_$(LEVEL))
+export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL))
+export ROUTING_LAYERS := $(ROUTING_LAYERS_$(LEVEL))
+PLACE_REPAIR_HOOK ?=
+export PLACE_REPAIR_HOOK
+
+.PHONY: synth floorplan pdn place abstract check-floorplan images place-all FORCE
+
+synth: $(NETLIST)
+floorplan: $(STAGE_DIR)/floorplan.odb
+pdn: $(STAGE_DIR)/pdn.odb
+place: $(STAGE_DIR)/place.odb
+abstract: $(STAGE_DIR)/$(LEVEL).lef
+
+place-all:
+	@for level in $(LEVELS); do for outline in $(OUTLINES); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) place LEVEL=$$level OUTLINE=$$outline || exit 1; \
+	done; done
+
+# A stage runs again only when the content of its inputs changes: each
+# stage's .inputs file lists their checksums and is rewritten only when
+# that list changes.
+define input_sums
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))') >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(LEVEL_DIR)/synth.inputs: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl FORCE
+	$(call input_sums,SYNTH_VERSION SYNTH_DONT_USE SYNTH_EFFORT SLOW_LIBS MACRO_LIBS BLACK_BOXES_$(LEVEL) THREADS)
+
+$(NETLIST): $(LEVEL_DIR)/synth.inputs
+	@echo "synthesis of $(LEVEL)"
+	@THREADS=$(THREADS) SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" BLACK_BOXES="$(BLACK_BOXES_$(LEVEL))" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_RUN) $(LEVEL) $(SDC_FILE) $(LEVEL_DIR) $(RTL_FILES) > $(LEVEL_DIR)/synth.log 2>&1 || (tail -20 $(LEVEL_DIR)/synth.log; exit 1)
+	@cat $(LEVEL_DIR)/synth.summary
+
+# Layout stages
+STAGE_SETTINGS := PNR_VERSION THREADS LEVEL OUTLINE DONT_USE_CELLS SLOW_LIBS MACRO_LIBS ROUTING_LAYERS
+COMMON_SCRIPTS := flow/setup.tcl
+
+$(STAGE_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILE) $(COMMON_SCRIPTS) flow/floorplan.tcl flow/$(LEVEL).tcl \
+    flow/pins.tcl flow/scan.tcl $(BLOCK_LEFS) $(BLOCK_LIBS) FORCE
+	$(call input_sums,$(STAGE_SETTINGS))
+
+$(STAGE_DIR)/pdn.inputs: $(STAGE_DIR)/floorplan.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/pdn.tcl \
+    flow/partition_grid.tcl flow/top_grid.tcl FORCE
+	$(call input_sums,$(STAGE_SETTINGS))
+
+$(STAGE_DIR)/place.inputs: $(STAGE_DIR)/pdn.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/place.tcl flow/scan.tcl \
+    $(PLACE_REPAIR_HOOK) FORCE
+	$(call input_sums,$(STAGE_SETTINGS) SCAN_CHAINS PLACE_DENSITY)
+
+ifeq ($(OUTLINE),revision)
+$(LEVEL_DIR)/base/place.odb: FORCE
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place LEVEL=$(LEVEL) OUTLINE=base
+endif
+
+$(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.inputs
+	@echo "$* of $(LEVEL), $(OUTLINE) outline"
+	@$(PNR_RUN) flow/$*.tcl > $(STAGE_DIR)/$*.log 2>&1 || (tail -30 $(STAGE_DIR)/$*.log; exit 1)
+
+# Outline, pins, supply pins and a timing model of a placed partition, for
+# the top
+$(STAGE_DIR)/abstract.inputs: $(STAGE_DIR)/place.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/abstract.tcl FORCE
+	$(call input_sums,$(STAGE_SETTINGS))
+
+$(STAGE_DIR)/$(LEVEL).lef: $(STAGE_DIR)/abstract.inputs
+	@echo "abstract of $(LEVEL), $(OUTLINE) outline"
+	@$(PNR_RUN) flow/abstract.tcl > $(STAGE_DIR)/abstract.log 2>&1 || (tail -30 $(STAGE_DIR)/abstract.log; exit 1)
+
+# At the top, the partitions' abstracts are made first
+ifeq ($(LEVEL),epie_engine)
+$(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/$(block).lef: FORCE ; $$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) abstract LEVEL=$(block) OUTLINE=$(OUTLINE)))
+$(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/$(block)_slow.lib: build/$(block)/$(OUTLINE)/$(block).lef))
+endif
+
+# Floorplan and scan targets of the placed design
+# The revision is also held to the base outline's pins.
+CHECK_BASE := $(if $(filter revision,$(OUTLINE)),--base $(LEVEL_DIR)/base/place.def)
+
+check-floorplan: $(STAGE_DIR)/place.odb $(if $(CHECK_BASE),$(LEVEL_DIR)/base/place.odb)
+	python3 scripts/check_floorplan.py --level $(LEVEL) --outline $(OUTLINE) --def $(STAGE_DIR)/place.def \
+	  --routing-layers $(ROUTING_LAYERS) $(CHECK_BASE) $(CHECK_OPTIONS) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)
+
+# Pictures of the placed layout; the top also gets one of the hub, whose
+# cells are too small to see in the whole die
+images: $(STAGE_DIR)/place.png $(if $(filter epie_engine,$(LEVEL)),$(STAGE_DIR)/place_hub.png)
+$(STAGE_DIR)/%.png: $(STAGE_DIR)/%.odb flow/image.tcl
+	IMAGE_DEF=$(STAGE_DIR)/$*.def IMAGE_FILE=$@ $(IMAGE_RUN) flow/image.tcl > $(STAGE_DIR)/$*.image.log 2>&1
+
+$(STAGE_DIR)/%_hub.png: $(STAGE_DIR)/%.odb flow/image.tcl
+	IMAGE_DEF=$(STAGE_DIR)/$*.def IMAGE_FILE=$@ IMAGE_AREA="400 0 700 $(if $(filter base,$(OUTLINE)),236,217.1)" \
+	  $(IMAGE_RUN) flow/image.tcl > $(STAGE_DIR)/$*_hub.image.log 2>&1

@@ -1,0 +1,80 @@
+# Technology, libraries and the level's names, for every stage
+
+set level $::env(LEVEL)
+set outline $::env(OUTLINE)
+set stage_dir $::env(STAGE_DIR)
+set platform $::env(PLATFORM_DIR)
+file mkdir $stage_dir
+
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+  read_liberty $lib
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Reads the last stage's database and the level's constraints.
+proc open_stage {stage} {
+  read_db $::stage_dir/$stage.odb
+  read_sdc $::env(SDC_FILE)
+  source $::platform/setRC.tcl
+  set_routing_layers -signal $::env(ROUTING_LAYERS)
+}
+
+# Writes the database, and a DEF for sign-off's early run and the pictures.
+proc save_stage {stage} {
+  write_db $::stage_dir/$stage.odb
+  write_def $::stage_dir/$stage.def
+}
+
+# Cells, area, utilization and slack of the stage, one figure a line
+proc report_stage {stage} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDefUnits])}]
+  set cells 0
+  set thresholds [dict create L 0 R 0 SL 0]
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+    } elseif {![$master isFiller]} {
+      incr cells
+      if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> threshold]} {
+        dict incr thresholds $threshold
+      }
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+  set summary [open $::stage_dir/$stage.summary w]
+  puts $summary "level $::level"
+  puts $summary "outline $::outline"
+  puts $summary "stage $stage"
+  puts $summary "cells $cells"
+  puts $summary [format "cell_area_um2 %.1f" $cell_area]
+  puts $summary [format "tap_area_um2 %.1f" $tap_area]
+  puts $summary [format "macro_area_um2 %.1f" $macro_area]
+  puts $summary [format "core_area_um2 %.1f" $core_area]
+  puts $summary [format "utilization_pct %.2f" [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  foreach threshold {L R SL} {
+    puts $summary [format "share_%svt_pct %.1f" [string tolower $threshold] [expr {100.0 * [dict get $thresholds $threshold] / max($cells, 1)}]]
+  }
+  puts $summary [format "setup_wns_ps %.1f" [expr {min(0.0, [sta::worst_slack -max])}]]
+  puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+  puts $summary [format "hold_wns_ps %.1f" [expr {min(0.0, [sta::worst_slack -min])}]]
+  puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+  close $summary
+  puts [exec cat $::stage_dir/$stage.summary]
+}

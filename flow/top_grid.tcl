@@ -1,0 +1,27 @@
+# Top grid: M1 and M2 rails and M5 and M6 straps where the top has cells,
+# M7 straps over the whole die, M8 and M9 above for the bumps
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 50.0 -offset 10.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts need 45 nm between them and V8 cuts their own pitch, which the
+# default via arrays do not keep.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions have their supply pins on M6 and take the M7 straps.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {obj_tile spectral}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# SRAM supply stripes are on M4 and join the M5 straps that cross them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo 2.0
+add_pdn_connect -grid sram -layers {M4 M5}
