@@ -76,10 +76,10 @@ set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max $register $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
-# Scan chains 0 to 38 run on clk, chain 39 on reg_clk
+# Scan chains 0 to 31 run on clk, chain 32 on reg_clk
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 32} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -87,10 +87,10 @@ set_input_delay {*}$core_outside -max $core_test [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max $core_test [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$register_outside -max $register_test [get_ports {scan_in[39]}]
-set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$register_outside -max $register_test [get_ports {scan_out[39]}]
-set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[39]}]
+set_input_delay {*}$register_outside -max $register_test [get_ports {scan_in[32]}]
+set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[32]}]
+set_output_delay {*}$register_outside -max $register_test [get_ports {scan_out[32]}]
+set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[32]}]
 
 # In func scan_en is 0, so no flop takes its SI pin and scan_out carries
 # nothing that is captured. These paths are timed for setup in shift, at

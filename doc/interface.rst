@@ -22,8 +22,8 @@ port                   width  dir  use
 ``reg_rst_n``          1      in   register port reset, active low
 ``scan_en``            1      in   scan shift enable
 ``test_mode``          1      in   test mode: clock gates open, resets from pins
-``scan_in``            40     in   scan chain inputs
-``scan_out``           40     out  scan chain outputs
+``scan_in``            33     in   scan chain inputs
+``scan_out``           33     out  scan chain outputs
 ``amp_valid``          1      in   amplitude beat valid
 ``amp_ready``          1      out  amplitude beat accepted
 ``amp_last``           1      in   last beat of a frame
@@ -50,9 +50,9 @@ port                   width  dir  use
 A stream beat moves in a cycle in which valid and ready are both high.
 The engine's ready does not wait for valid.
 
-Scan chains 0 to 23 run through the tiles (six a tile, tile ``t`` taking
-``6t`` to ``6t+5``), 24 to 33 through ``spectral``, 34 to 38 through the
-hub on ``clk`` and 39 through the register port on ``reg_clk``. In
+Scan chains 0 to 11 run through the tiles (three a tile, tile ``t`` taking
+``3t`` to ``3t+2``), 12 to 24 through ``spectral``, 25 to 31 through the
+hub on ``clk`` and 32 through the register port on ``reg_clk``. In
 functional mode ``scan_en`` and ``test_mode`` are 0.
 
 Streams

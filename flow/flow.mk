@@ -33,9 +33,9 @@ SYNTH_EFFORT ?= medium
 # Levels
 PARTITIONS := obj_tile spectral
 BLACK_BOXES_epie_engine := $(PARTITIONS)
-SCAN_CHAINS_obj_tile := clk {0 1 2 3 4 5}
-SCAN_CHAINS_spectral := clk {0 1 2 3 4 5 6 7 8 9}
-SCAN_CHAINS_epie_engine := clk {34 35 36 37 38} reg_clk {39}
+SCAN_CHAINS_obj_tile := clk {0 1 2}
+SCAN_CHAINS_spectral := clk {0 1 2 3 4 5 6 7 8 9 10 11 12}
+SCAN_CHAINS_epie_engine := clk {25 26 27 28 29 30 31} reg_clk {32}
 ROUTING_LAYERS_obj_tile := M2-M6
 ROUTING_LAYERS_spectral := M2-M6
 ROUTING_LAYERS_epie_engine := M2-M7

@@ -14,8 +14,8 @@ module epie_engine
   input  logic         reg_rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out,
+  input  logic [TOP_CHAINS-1:0] scan_in,
+  output logic [TOP_CHAINS-1:0] scan_out,
   input  logic         amp_valid,
   output logic         amp_ready,
   input  logic         amp_last,
@@ -516,8 +516,8 @@ module epie_engine
     .rst_n     (tile_rst_n[0]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[5:0]),
-    .scan_out  (scan_out[5:0]),
+    .scan_in   (scan_in[2:0]),
+    .scan_out  (scan_out[2:0]),
     .dn_op     (tile_dn_op[0]),
     .dn_col    (tile_dn_col[0]),
     .dn_row    (tile_dn_row[0]),
@@ -535,8 +535,8 @@ module epie_engine
     .rst_n     (tile_rst_n[1]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[11:6]),
-    .scan_out  (scan_out[11:6]),
+    .scan_in   (scan_in[5:3]),
+    .scan_out  (scan_out[5:3]),
     .dn_op     (tile_dn_op[1]),
     .dn_col    (tile_dn_col[1]),
     .dn_row    (tile_dn_row[1]),
@@ -554,8 +554,8 @@ module epie_engine
     .rst_n     (tile_rst_n[2]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[17:12]),
-    .scan_out  (scan_out[17:12]),
+    .scan_in   (scan_in[8:6]),
+    .scan_out  (scan_out[8:6]),
     .dn_op     (tile_dn_op[2]),
     .dn_col    (tile_dn_col[2]),
     .dn_row    (tile_dn_row[2]),
@@ -573,8 +573,8 @@ module epie_engine
     .rst_n     (tile_rst_n[3]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (scan_in[23:18]),
-    .scan_out  (scan_out[23:18]),
+    .scan_in   (scan_in[11:9]),
+    .scan_out  (scan_out[11:9]),
     .dn_op     (tile_dn_op[3]),
     .dn_col    (tile_dn_col[3]),
     .dn_row    (tile_dn_row[3]),
@@ -634,8 +634,8 @@ module epie_engine
     .rst_n         (spectral_rst_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[33:24]),
-    .scan_out      (scan_out[33:24]),
+    .scan_in       (scan_in[24:12]),
+    .scan_out      (scan_out[24:12]),
     .amp_valid     (amp_valid),
     .amp_ready     (amp_ready),
     .amp_last      (amp_last),
@@ -675,6 +675,6 @@ module epie_engine
   end
 
   // hub and register port chains are stitched after synthesis
-  assign scan_out[39:34] = '0;
+  assign scan_out[32:25] = '0;
 
 endmodule

@@ -31,9 +31,9 @@ package epie_pkg;
   localparam int MODREP_LATENCY = 16;
 
   // Scan chains per level
-  localparam int TILE_CHAINS = 6;
-  localparam int SPECTRAL_CHAINS = 10;
-  localparam int HUB_CHAINS = 5;
+  localparam int TILE_CHAINS = 3;
+  localparam int SPECTRAL_CHAINS = 13;
+  localparam int HUB_CHAINS = 7;
   localparam int REG_CHAINS = 1;
   localparam int TOP_CHAINS = 4 * TILE_CHAINS + SPECTRAL_CHAINS + HUB_CHAINS + REG_CHAINS;
 
