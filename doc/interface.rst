@@ -69,8 +69,10 @@ Amplitudes
 ----------
 
 Frame format and misframing are in the engine specification. The engine
-stores up to two complete frames ahead of their F2 pass; ``amp_ready`` is
-low while both slots are full.
+stores up to two complete frames ahead of their F2 pass. ``amp_ready`` is
+low while both slots are full, and while an F2 pass reads the store (554
+cycles of every 2,048 in a steady stream), because F2 reads all four
+macros of the store in every cycle.
 
 Object and probe load and unload
 --------------------------------

@@ -287,10 +287,12 @@ The hub keeps these rules as follows. The scoreboard holds the patch of
 every position whose object update is not yet written, at most three. A
 position is held while its patch overlaps a scoreboard entry, and released
 when every entry that it overlaps has issued its last object write in every
-tile. I2 of ``m-1`` does not start until ``m`` has been gathered, unless
-``m`` overlaps ``m-1`` or ``m-1`` carries the last flag. The first position
-after a last flag is held like an overlapping one, until every update before
-it is written.
+tile. I2 of ``m-1`` does not start until F1 of ``m`` has been issued, and
+so ``m`` has been gathered, unless ``m`` overlaps ``m-1`` or ``m-1`` carries
+the last flag. The first position after a last flag is held like an
+overlapping one, until every update before it is written. The gather of
+``m`` waits until all four tiles have written the update of ``m-2``, whose X
+buffer it reuses, and until no other gather or update uses the tiles.
 
 Positions and step factors
 --------------------------
@@ -426,8 +428,12 @@ port               width  meaning
 ``df_amp_error``   1      pulse: a misframed amplitude frame ended
 =================  =====  =========================================================
 
-F2 uses the oldest complete amplitude frame and frees it at its end. A pass
-command may come at most once every 512 cycles. For an I2 command at the
+F2 claims the oldest complete amplitude frame when its command arrives, and
+its slot is freed after the pass's last amplitude read. ``df_amp_frames``
+counts the complete frames that no F2 has claimed, and shows an F2 command or
+a ``cfg_amp_drop`` two cycles after it is at the ``cfg_`` pins. The hub
+waits at least 8 cycles after a drop before it looks at the count again.
+A pass command may come at most once every 512 cycles. For an I2 command at the
 pins in cycle k, difference vector ``i`` is at the ``df_`` pins in cycle
 ``k + 48 + i``. The last one leaves the FFT engine two cycles before it is
 at the pins. An F1 command may come once the last vector of its gather has
