@@ -1,0 +1,43 @@
+====
+Runs
+====
+
+Every run that decided something has a record here, failed ones too. The
+layout figures are at the slow corner, with ideal clocks and wires estimated
+from placement until the clock tree and routing exist. Overflow and DRC
+counts are empty until a level is routed.
+
+Layout runs
+===========
+
+======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
+run     level        outline   stage      WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC    area (um2)   cells
+======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
+r01     obj_tile     -         synthesis  +1.0      -          -          -         -      3,331        26,250
+r01     spectral     -         synthesis  +2        -          -          -         -      18,779       150,944
+r01     epie_engine  -         synthesis  +4.6      -          -          -         -      6,403        43,313
+r02     obj_tile     base      placement  0         0          0          -         -      4,241        34,577
+r02     obj_tile     revision  placement  0         0          0          -         -      4,319        34,606
+r02     spectral     base      placement  -61.3     -22,954    0          -         -      21,715       166,172
+r02     spectral     revision  placement  -63.3     -15,222    0          -         -      -            167,156
+r02     epie_engine  base      placement  0         0          0          -         -      8,154        53,653
+r02     epie_engine  revision  placement  0         0          0          -         -      -            53,665
+======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
+
+Synthesis slack is the synthesis tool's estimate of the layout. Area is the
+standard cells' area, without macros and taps.
+
+Records
+=======
+
+====  ================================  ===========================================================
+run   record                            decided
+====  ================================  ===========================================================
+r01   ``r01_first_synthesis.rst``       LANES = 8; tile width macro-limited; spectral twice its plan
+r02   ``r02_first_placement.rst``       spectral does not fit 368 um; scan ports timed in shift only
+r03   ``r03_fft_rounding.rst``          FFT halvings round half to even, held to +-32767
+r04   ``r04_bench_full_rtl.rst``        all ten bench runs pass; steady-state throughput figure
+r05   ``r05_fft_area.rst``              constant L=16 twiddles; what did not pay
+r06   ``r06_murphi.rst``                scheduler rules hold; settle wait after a drop
+r07   ``r07_mutants.rst``               mutant bars pass; four survivors to answer
+====  ================================  ===========================================================
