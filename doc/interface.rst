@@ -139,8 +139,10 @@ Resets
 ``rst_n`` is asserted asynchronously and released through a synchronizer in
 the hub. It clears the scheduler, every pipeline, every stream interface,
 the amplitude store's frames and all registers. Every ready output is low
-while the core is in reset and for at most 8 cycles of ``clk`` after
-``rst_n`` rises. Positions in flight are dropped. The object and probe keep
+from the fifth ``clk`` edge after ``rst_n`` falls, while the core is in
+reset and for at most 8 cycles of ``clk`` after ``rst_n`` rises. The
+partitions leave reset two cycles after the hub, because their reset passes
+the hub's register and their own pin register. Positions in flight are dropped. The object and probe keep
 the contents of their last completed writes.
 
 After ``rst_n``, ``CTRL.RUN`` is 0, and the three input streams are drained:
