@@ -141,7 +141,7 @@ the hub. It clears the scheduler, every pipeline, every stream interface,
 the amplitude store's frames and all registers. Every ready output is low
 from the fifth ``clk`` edge after ``rst_n`` falls, while the core is in
 reset and for at most 8 cycles of ``clk`` after ``rst_n`` rises. The
-partitions leave reset two cycles after the hub, because their reset passes
+partitions leave reset one cycle after the hub, because their reset passes
 the hub's register and their own pin register. Positions in flight are dropped. The object and probe keep
 the contents of their last completed writes.
 
