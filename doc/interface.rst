@@ -142,8 +142,8 @@ the amplitude store's frames and all registers. Every ready output is low
 from the fifth ``clk`` edge after ``rst_n`` falls, while the core is in
 reset and for at most 8 cycles of ``clk`` after ``rst_n`` rises. The
 partitions leave reset one cycle after the hub, because their reset passes
-the hub's register and their own pin register. Positions in flight are dropped. The object and probe keep
-the contents of their last completed writes.
+through their own pin register as well. Positions in flight are dropped.
+The object and probe keep the contents of their last completed writes.
 
 After ``rst_n``, ``CTRL.RUN`` is 0, and the three input streams are drained:
 ``amp_ready``, ``pos_ready`` and ``objin_tready`` are high and every beat is
