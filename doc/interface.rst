@@ -53,7 +53,8 @@ The engine's ready does not wait for valid.
 Scan chains 0 to 11 run through the tiles (three a tile, tile ``t`` taking
 ``3t`` to ``3t+2``), 12 to 24 through ``spectral``, 25 to 31 through the
 hub on ``clk`` and 32 through the register port on ``reg_clk``. In
-functional mode ``scan_en`` and ``test_mode`` are 0.
+functional mode ``scan_en`` and ``test_mode`` are 0, and the chip must not
+capture ``scan_out``, which then carries no defined value.
 
 Streams
 =======
