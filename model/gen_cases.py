@@ -54,21 +54,24 @@ def make_probe(peak, radius):
     return true_probe, start_probe
 
 
-def measured_frame(true_object, true_probe, x, y):
-    """Amplitudes of the true exit wave in stream (FFT) order."""
+def measured_frame(true_object, true_probe, x, y, gain=0):
+    """Amplitudes of the true exit wave in stream (FFT) order, times 2^gain."""
     x = min(x, model.MAX_OFFSET)
     y = min(y, model.MAX_OFFSET)
     patch = true_object[y:y + model.FRAME, x:x + model.FRAME]
     wave = model.exit_wave(patch, true_probe)
-    spectrum = np.abs(np.fft.fft2(model.to_float(wave)))
+    spectrum = np.abs(np.fft.fft2(model.to_float(wave))) * 2.0 ** gain
     amplitudes = np.minimum(np.floor(16 * spectrum + 0.5), 65535).astype(np.int64)
     return amplitudes[np.ix_(model.BITREV, model.BITREV)]
 
 
-# Cases: position entries are (x, y, flags, frame beats)
+# Cases: position entries are (x, y, flags, frame beats, gain). A frame
+# measured with the normal probe peaks near 5000 (t = 1), so a gain of
+# 1 - t gives a frame of about that t. Negative gains stand for dim
+# exposures and positive ones for bright exposures.
 
-def position(x, y, flags="", beats=model.FRAME_BEATS):
-    return (x, y, flags, beats)
+def position(x, y, flags="", beats=model.FRAME_BEATS, gain=0):
+    return (x, y, flags, beats, gain)
 
 
 WORKLOAD = [
@@ -79,26 +82,27 @@ WORKLOAD = [
 # A chain with steps of 16, then two bands in which every position overlaps
 # only the one two back
 OVERLAP_CHAIN = [
-    position(40, 41, "S"), position(56, 57), position(72, 73), position(88, 89),
-    position(104, 105),
-    position(0, 0), position(0, 128), position(32, 0), position(32, 128),
-    position(64, 0), position(65, 130, "L"),
+    position(40, 41, "S"), position(56, 57, gain=-2), position(72, 73, gain=-4),
+    position(88, 89, gain=-6), position(104, 105, gain=-8),
+    position(0, 0, gain=-10), position(0, 128, gain=-10), position(32, 0, gain=-11),
+    position(32, 128, gain=-9), position(64, 0, gain=-7), position(65, 130, "L", gain=-5),
 ]
 
 BATCH_SWEEP = [
-    position(0, 5, "S"), position(129, 70), position(66, 134, "S"), position(192, 3, "L"),
-    position(7, 190), position(140, 131), position(150, 142, "L"),
+    position(0, 5, "S"), position(129, 70), position(66, 134, "S", gain=3),
+    position(192, 3, "L", gain=2), position(7, 190, gain=1), position(140, 131, gain=-8),
+    position(150, 142, "L", gain=3),
 ]
 
 OUT_OF_RANGE = [
-    position(10, 22), position(150, 30, "S"), position(200, 40), position(80, 131),
-    position(30, 193, "S"), position(192, 192), position(255, 255), position(21, 99),
-    position(100, 250, "L"),
+    position(10, 22, gain=-3), position(150, 30, "S", gain=2), position(200, 40, gain=-1),
+    position(80, 131, gain=-13), position(30, 193, "S"), position(192, 192, gain=-20),
+    position(255, 255, gain=3), position(21, 99, gain=-3), position(100, 250, "L"),
 ]
 
 MISFRAMED = [
-    position(0, 0, "S"), position(128, 1, "", 600), position(64, 66),
-    position(3, 130, "", 1100), position(131, 131, "L"),
+    position(0, 0, "S", gain=2), position(128, 1, "", 600, gain=-6), position(64, 66, gain=-3),
+    position(3, 130, "", 1100, gain=-9), position(131, 131, "L", gain=1),
 ]
 
 RESET_SHORT = [
@@ -107,14 +111,18 @@ RESET_SHORT = [
 
 FACTORS_ONE = [(q412(0.75), q412(0.5))]
 FACTORS_TWO = [(q412(0.75), q412(0.5)), (q412(0.625), q412(0.875))]
+FACTORS_STRONG = [(q412(0.75), q412(0.5)), (q412(15), q412(15))]
 FACTORS_BRIGHT = [(q412(0.5), q412(0.5))]
 
 # The bright probe and a brighter starting object drive the exit wave past
-# 0.5, so that F1 takes its input shift of -1 in the cases that use them
+# 0.5, so that F1 takes its input shift of -1 in the cases that use them.
+# batch_sweep starts from a full-scale object with phases all round the
+# circle, and its second sweep steps by 15.0, so that Q, the object update
+# and the probe product clip at both limits of both parts.
 CASE_LIST = [
     ("workload", WORKLOAD, FACTORS_ONE, "normal"),
     ("overlap_chain", OVERLAP_CHAIN, FACTORS_ONE, "normal"),
-    ("batch_sweep", BATCH_SWEEP, FACTORS_TWO, "normal"),
+    ("batch_sweep", BATCH_SWEEP, FACTORS_STRONG, "full"),
     ("out_of_range", OUT_OF_RANGE, FACTORS_TWO, "normal"),
     ("misframed", MISFRAMED, FACTORS_BRIGHT, "bright"),
     ("load_readback", [], [], "random"),
@@ -133,9 +141,9 @@ def build_streams(entries, true_object, true_probe):
     words = []
     last_parts = []
     data_parts = []
-    for x, y, flags, beats in entries:
+    for x, y, flags, beats, gain in entries:
         words.append(model.encode_position(x, y, "S" in flags, "L" in flags))
-        frame = measured_frame(true_object, true_probe, x, y)
+        frame = measured_frame(true_object, true_probe, x, y, gain)
         last, data = model.frame_to_beats(frame, beats)
         last_parts.append(last)
         data_parts.append(data)
@@ -161,6 +169,44 @@ def trace_lines(result):
     return lines
 
 
+def limit_counts(raw):
+    """Samples past the positive and negative limits, real and imaginary."""
+    return [int(np.count_nonzero(raw[..., part] > 32767)) for part in (0, 1)] + \
+           [int(np.count_nonzero(raw[..., part] < -32768)) for part in (0, 1)]
+
+
+def update_saturations(result, start_probe):
+    """Where Q, the object update and the probe product clip, by direction.
+
+    Each count is [+re, +im, -re, -im]. The object updates that clip at the
+    negative real limit are also counted by tile (x % 4) and lane (patch
+    row % 2), because every tile lane has its own saturation logic.
+    """
+    counts = {"hub_q": [0] * 4, "object": [0] * 4, "probe_product": [0] * 4}
+    lanes = np.zeros((4, 2), dtype=np.int64)
+    probe = start_probe
+    saved = model.saturations.copy()
+    for entry in result.trace:
+        alpha = entry["alpha"]
+        patch = entry["object_patch"]
+        difference = entry["spectral"].difference
+        raw_q = model.make_complex(model.rnd(alpha * probe[..., 0], 12),
+                                   model.rnd(-alpha * probe[..., 1], 12))
+        raw_object = patch + model.cmul(entry["q"], difference)
+        raw_g = model.rnd(entry["beta"] * model.cmul_conj(patch, difference), 12)
+        for site, raw in (("hub_q", raw_q), ("object", raw_object), ("probe_product", raw_g)):
+            counts[site] = [a + b for a, b in zip(counts[site], limit_counts(raw))]
+        below = raw_object[..., 0] < -32768
+        for tile in range(4):
+            columns = (entry["x"] + np.arange(model.FRAME)) % 4 == tile
+            for lane in range(2):
+                lanes[tile, lane] += np.count_nonzero(below[lane::2, columns])
+        probe = model.probe_update(probe, entry["g"])
+    model.saturations.clear()
+    model.saturations.update(saved)
+    return counts, lanes
+
+
 def write_case(name, entries, factors, start_object, start_probe, truth):
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -168,8 +214,9 @@ def write_case(name, entries, factors, start_object, start_probe, truth):
 
     model.reset_saturations()
     engine = model.Engine(start_object, start_probe)
-    result = engine.run(words, amp_last, amp_data, factors)
+    result = engine.run(words, amp_last, amp_data, factors, keep_frames=True)
     saturated = dict(model.saturations)
+    directions, lanes = update_saturations(result, start_probe)
 
     meta = [len(words), len(amp_last), len(factors), result.positions_done,
             result.positions_dropped, result.amp_errors, 1, 1]
@@ -188,13 +235,13 @@ def write_case(name, entries, factors, start_object, start_probe, truth):
     write_lines(folder / "probe_init.hex", model.transfer_lines(model.probe_to_beats(start_probe)))
     write_lines(folder / "probe_expected.hex", model.transfer_lines(model.probe_to_beats(engine.probe)))
     write_lines(folder / "trace.txt", trace_lines(result))
-    return meta, saturated
+    return meta, saturated, directions, lanes, result.trace
 
 
 def check_geometry():
     """Hold the cases to the overlap pattern that each is meant to show."""
     def accepted(entries):
-        return [model.Position(x, y, False, False, i) for i, (x, y, _, _) in enumerate(entries)
+        return [model.Position(x, y, False, False, i) for i, (x, y, *_) in enumerate(entries)
                 if x <= model.MAX_OFFSET and y <= model.MAX_OFFSET]
 
     work = accepted(WORKLOAD)
@@ -223,6 +270,10 @@ def main():
     true_object, start_object = make_object(rng)
     probes = {"normal": make_probe(0.5, 20), "bright": make_probe(0.8, 26)}
     bright_object = model.quantize(1.3 * model.to_float(start_object))
+    full_object = model.quantize(0.9 * np.exp(2.5j * smooth_field(rng, model.OBJECT_SIZE, 16)))
+    starts = {"normal": (probes["normal"], start_object),
+              "bright": (probes["bright"], bright_object),
+              "full": (probes["normal"], full_object)}
 
     readback_rng = np.random.default_rng(SEED + 1)
     random_object = model.word_samples(readback_rng.integers(0, 1 << 32, (256, 256)))
@@ -231,18 +282,24 @@ def main():
     total = 0
     for name, entries, factors, kind in CASE_LIST:
         if kind == "random":
-            meta, saturated = write_case(name, entries, factors, random_object, random_probe,
-                                         (true_object, probes["normal"][0]))
+            outcome = write_case(name, entries, factors, random_object, random_probe,
+                                 (true_object, probes["normal"][0]))
         else:
-            true_probe, start_probe = probes[kind]
-            guess = start_object if kind == "normal" else bright_object
-            meta, saturated = write_case(name, entries, factors, guess, start_probe,
-                                         (true_object, true_probe))
+            (true_probe, start_probe), guess = starts[kind]
+            outcome = write_case(name, entries, factors, guess, start_probe,
+                                 (true_object, true_probe))
+        meta, saturated, directions, lanes, trace = outcome
         size = sum(p.stat().st_size for p in (CASES / name).iterdir())
         total += size
         print(f"{name:14s} positions {meta[0]:2d} beats {meta[1]:5d} sets {meta[2]} "
-              f"done {meta[3]} dropped {meta[4]} amp_errors {meta[5]} "
-              f"size {size / 1e6:.2f} MB saturated {saturated or 'none'}")
+              f"done {meta[3]} dropped {meta[4]} amp_errors {meta[5]} size {size / 1e6:.2f} MB")
+        if trace:
+            shifts = " ".join(f"{e['amplitude_shift']}/{e['f_s'] + e['s2']}" for e in trace)
+            print(f"    t/F per position: {shifts}")
+        print(f"    saturated: {saturated or 'none'}")
+        if any(sum(c) for c in directions.values()):
+            print(f"    by direction (+re +im -re -im): {directions}")
+            print(f"    object -re by tile and lane: {lanes.tolist()}")
     print(f"total {total / 1e6:.2f} MB")
 
 
