@@ -40,4 +40,5 @@ r04   ``r04_bench_full_rtl.rst``        all ten bench runs pass; steady-state th
 r05   ``r05_fft_area.rst``              constant L=16 twiddles; what did not pay
 r06   ``r06_murphi.rst``                scheduler rules hold; settle wait after a drop
 r07   ``r07_mutants.rst``               mutant bars pass; four survivors to answer
+r08   ``r08_mutants_retest.rst``        two survivors caught by widened cases; two listed
 ====  ================================  ===========================================================
