@@ -13,5 +13,11 @@ PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
 # ports under case analysis
 PLACE_REPAIR_HOOK := tools/place_repair.tcl
 
+# Prices of repair at placement
+PLACE_OPTIONS_HOOK := tools/place_options.tcl
+
+# Equivalence with the RTL: tools/equiv.sh LEVEL NETLIST WORK_DIR [scan]
+EQUIV_RUN = bash tools/equiv.sh
+
 # Pictures need OpenROAD's own GUI renderer
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
