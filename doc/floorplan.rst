@@ -13,21 +13,21 @@ Outline
 
 Coordinates are in um from the die's south-west corner.
 
-================  ============  =====  ==============================================================================
-region            x             width  contents
-================  ============  =====  ==============================================================================
-west strip        0 to 12       12     register port logic; clock, reset and scan pins
-``u_tile0`` (MY)  12 to 252     240    16 SRAMs
-``u_tile1`` (MY)  264 to 504    240    16 SRAMs
-hub               516 to 580    64     scheduler, crossbars, probe store (4 SRAMs), register file, reset synchronizer
-``u_spectral``    592 to 960    368    FFT, modulus replacement, 24 SRAMs
-``u_tile2`` (R0)  972 to 1212   240    16 SRAMs
-``u_tile3`` (R0)  1224 to 1464  240    16 SRAMs
-================  ============  =====  ==============================================================================
+================  ======================  =======  ==============================================================================
+region            x                       width    contents
+================  ======================  =======  ==============================================================================
+west strip        0 to 12                 12       register port logic; clock, reset and scan pins
+``u_tile0`` (MY)  12 to 252               240      16 SRAMs
+``u_tile1`` (MY)  264 to 504              240      16 SRAMs
+hub               516 to 580              64       scheduler, crossbars, probe store (4 SRAMs), register file, reset synchronizer
+``u_spectral``    592 to 1,054.848        462.864  FFT, modulus replacement, 24 SRAMs
+``u_tile2`` (R0)  1,066.848 to 1,306.848  240      16 SRAMs
+``u_tile3`` (R0)  1,318.848 to 1,558.848  240      16 SRAMs
+================  ======================  =======  ==============================================================================
 
-The base die is 1,464 x 236 um (6.2 to 1). The corridor takes the bottom
-28 um over the whole length. Partitions are 204 um tall and stand on the
-corridor, with 12 um channels between them.
+The base die is 1,558.848 x 236 um (6.6 to 1). The corridor takes the
+bottom 28 um over the whole length. Partitions are 204 um tall and stand on
+the corridor, with 12 um channels between them.
 
 In the revised outline the frame pre-processor takes a strip of 8% of the
 height along the north edge, so the north edge moves down by 18.9 um. Every
@@ -36,6 +36,30 @@ raises its utilization by 204 / 185 = 1.103. The base partitions are sized at
 59.5% at most, so the revision stays at 65.6%, under the 66% limit. North
 pins move down with the edge and keep their order and x positions. West and
 south pins do not move.
+
+Partition sizes
+===============
+
+The widths come from the first synthesis of the current RTL (``make synth``
+at high effort, slow corner, all three thresholds). We grow the synthesized
+standard-cell area by 25% for scan flops, the clock tree and repair, add the
+taps and the macros as placed, and size each partition to 59.5% at most in
+the base outline.
+
+============  =======  =========  =========  ====  ======  =======  ====  ========
+partition     cells    cell area  grown 25%  taps  macros  width    base  revision
+============  =======  =========  =========  ====  ======  =======  ====  ========
+``obj_tile``  26,155   3,324      4,155      171   22,472  240      54.7  60.3
+``spectral``  140,389  17,725     22,156     317   33,708  462.864  59.5  65.6
+============  =======  =========  =========  ====  ======  =======  ====  ========
+
+Areas are in um2 and utilization in percent. A tile is limited by its
+macros rather than by its cells. Eight SRAMs a row with three 26 um pair
+channels and a pin channel of at least 26 um need 237.8 um, so the tile
+stays 240 um wide at 54.7%. ``spectral`` needs
+(22,156 + 317 + 33,708) / (0.595 x 204) = 462.8 um. We round that up to a
+whole number of 48 nm track pitches (M5 and M6), so that the tiles east of
+it keep their pins on the top's track grid, which gives 462.864 um.
 
 Corridor and pins
 =================
@@ -67,8 +91,9 @@ with a 26 um pin channel between the macros of a pair. The complex
 multipliers stand in those channels next to the macros they serve, and the
 band between the rows carries east-west routing. The top row is flipped in y
 so that address and clock pins face the band. ``spectral`` does the same with
-twelve macros a row. In the revision the band shrinks from about 32 to
-13 um, so no multiplier may depend on it for placement.
+twelve macros a row and six equal channels of 43.7 um. In the revision the
+band shrinks from about 32 to 13 um, so no multiplier may depend on it for
+placement.
 
 Partitions route up to M6 and the top up to M7. M8 and M9 carry power only.
 
@@ -83,8 +108,17 @@ then has
     740.7 - 22 - 60 - 2 x 148 = 362 ps,
 
 where 22 ps is the setup uncertainty and 60 ps the 5% OCV on about 600 ps of
-clock that the hub and a far tile do not share. The farthest tile pin is
-644 um from the hub, which takes about 250 ps on M6 with repeaters.
+clock that the hub and a far tile do not share. The farthest tile pin, the
+last of ``u_tile3``, is 779 um east of the hub's edge at 580 um. At about
+0.39 ps/um on M6 with repeaters that takes 300 ps, inside the 362 ps.
+
+The placement estimate of the top is slower, because it takes the average
+wire values of all layers and the placer spreads the hub's registers along
+the corridor. Its worst path into ``u_tile3`` (``dn_probe``) spends 531 ps
+between the hub register's output and the pin and meets by 35 ps with ideal
+clocks, which does not yet cover the 60 ps of OCV. The corridor repeaters
+of the eastern tiles therefore need M6, and their hub registers need to stay
+at the hub.
 
 Stream ports are timed from the mean clock arrival at their port registers
 (north streams 300 ps, south streams 330 ps, register port 2.5 ns outside).

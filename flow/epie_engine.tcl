@@ -1,7 +1,7 @@
 # Engine top: outline, partitions, probe store and pins
 
 # Outline
-set width 1464.0
+set width 1558.848
 set height [dict get {base 236.0 revision 217.1} $outline]
 set corridor 28.0
 set partition_height [dict get {base 204.0 revision 185.1} $outline]
@@ -10,8 +10,9 @@ source $platform/openRoad/make_tracks.tcl
 
 # Partitions stand on the corridor. The tiles face the hub with their pins,
 # so the western pair is mirrored. The mirrored tiles start at 12.024 and
-# 264.024 um rather than 12 and 264, and spectral at 591.984 um with 16 nm
-# more width, which puts every partition pin on the top's M5 track grid.
+# 264.024 um rather than 12 and 264, spectral at 591.984 um, and the eastern
+# tiles 12 um after spectral's east edge at 1054.848 um, which puts every
+# partition pin on the top's M5 track grid.
 # They are placed through the database, since the rows end 6 nm short of
 # the die's east edge, where the last tile ends.
 proc place_partition {inst x y orientation} {
@@ -28,7 +29,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $tiles] != 4} { error "[llength $tiles] tiles found, 4 expected" }
-foreach tile [lsort -dictionary -index 0 $tiles] x {12.024 264.024 972.0 1224.0} orientation {MY MY R0 R0} {
+foreach tile [lsort -dictionary -index 0 $tiles] x {12.024 264.024 1066.848 1318.848} orientation {MY MY R0 R0} {
   place_partition [lindex $tile 1] $x $corridor $orientation
 }
 place_partition $spectral 591.984 $corridor R0

@@ -47,16 +47,72 @@ proc place_sram_pairs {pairs channels} {
   }
 }
 
+# Keeps the registers behind the ports, and the buffers and inverters
+# between them and the pins, in a region next to the pins, so that the
+# 148 ps left inside a port's budget is not spent on wire. An input counts
+# the registers that it reaches through such cells alone. Other cells may
+# share the region.
+proc keep_port_registers {ports box} {
+  set block [ord::get_db_block]
+  set name port_registers_[llength [$block getRegions]]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * 1000)} }]
+  set group [odb::dbGroup_create $region $name]
+  set registers 0
+  foreach port [get_ports $ports] {
+    set output [expr {[get_property $port direction] eq "output"}]
+    set found {}
+    set front [list [list [[$block findBTerm [get_full_name $port]] getNet] {}]]
+    while {[llength $front] > 0} {
+      set front [lassign $front entry]
+      lassign $entry net chain
+      if {$net eq "NULL" || [llength $chain] >= 4} continue
+      foreach iterm [$net getITerms] {
+        if {$output != [$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && [string match {*DF*} [$master getName]]} {
+          if {$output || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            lappend found [concat $chain [list $inst]]
+          }
+          continue
+        }
+        set inputs [lmap pin [$inst getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set pin } else continue
+        }]
+        set outputs [lmap pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set pin } else continue
+        }]
+        if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+        set next [expr {$output ? [lindex $inputs 0] : [lindex $outputs 0]}]
+        lappend front [list [$next getNet] [concat $chain [list $inst]]]
+      }
+    }
+    foreach chain $found {
+      foreach inst $chain {
+        if {[$inst getGroup] eq "NULL"} { $group addInst $inst }
+      }
+      incr registers
+    }
+  }
+  puts "port registers: $registers in $name at $box"
+}
+
 read_verilog $::env(NETLIST)
 link_design $level
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # Outline, macros and pins of the level
+set port_register_boxes {}
 source flow/$level.tcl
 
 # Scan flops in place of the plain ones, enables tied to scan_en
 swap_scan_flops [get_ports scan_en]
+
+foreach {ports box} $port_register_boxes {
+  keep_port_registers $ports $box
+}
 
 report_design_area
 save_stage floorplan

@@ -19,6 +19,7 @@ cell_libs = $(foreach vt,$(THRESHOLDS),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS := $(call cell_libs,SS)
 FAST_LIBS := $(call cell_libs,FF)
+TYPICAL_LIBS := $(call cell_libs,TT)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -28,7 +29,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 # the RTL and the scan swap.
 DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* ICG*
 SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 
 # Levels
 PARTITIONS := obj_tile spectral
@@ -39,6 +40,9 @@ SCAN_CHAINS_epie_engine := clk {25 26 27 28 29 30 31} reg_clk {32}
 ROUTING_LAYERS_obj_tile := M2-M6
 ROUTING_LAYERS_spectral := M2-M6
 ROUTING_LAYERS_epie_engine := M2-M7
+CLOCKS_obj_tile := clk
+CLOCKS_spectral := clk
+CLOCKS_epie_engine := clk reg_clk
 PLACE_DENSITY_obj_tile ?= 0.60
 PLACE_DENSITY_spectral ?= 0.60
 PLACE_DENSITY_epie_engine ?= 0.60
@@ -51,15 +55,16 @@ NETLIST := $(LEVEL_DIR)/synth.v
 BLOCK_LEFS := $(if $(filter epie_engine,$(LEVEL)),$(foreach block,$(PARTITIONS),build/$(block)/$(OUTLINE)/$(block).lef))
 BLOCK_LIBS := $(if $(filter epie_engine,$(LEVEL)),$(foreach block,$(PARTITIONS),build/$(block)/$(OUTLINE)/$(block)_slow.lib))
 
-export LEVEL OUTLINE THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export LEVEL OUTLINE THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export BLOCK_LEFS BLOCK_LIBS DONT_USE_CELLS SDC_FILE STAGE_DIR NETLIST
 export SCAN_CHAINS := $(SCAN_CHAINS_$(LEVEL))
 export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL))
 export ROUTING_LAYERS := $(ROUTING_LAYERS_$(LEVEL))
 PLACE_REPAIR_HOOK ?=
-export PLACE_REPAIR_HOOK
+PLACE_OPTIONS_HOOK ?=
+export PLACE_REPAIR_HOOK PLACE_OPTIONS_HOOK
 
-.PHONY: synth floorplan pdn place abstract check-floorplan images place-all FORCE
+.PHONY: synth floorplan pdn place abstract check-floorplan images place-all equiv-synth equiv-place FORCE
 
 synth: $(NETLIST)
 floorplan: $(STAGE_DIR)/floorplan.odb
@@ -106,7 +111,7 @@ $(STAGE_DIR)/pdn.inputs: $(STAGE_DIR)/floorplan.odb $(SDC_FILE) $(COMMON_SCRIPTS
 	$(call input_sums,$(STAGE_SETTINGS))
 
 $(STAGE_DIR)/place.inputs: $(STAGE_DIR)/pdn.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/place.tcl flow/scan.tcl \
-    $(PLACE_REPAIR_HOOK) FORCE
+    $(PLACE_REPAIR_HOOK) $(PLACE_OPTIONS_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) SCAN_CHAINS PLACE_DENSITY)
 
 ifeq ($(OUTLINE),revision)
@@ -121,11 +126,14 @@ $(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.inputs
 # Outline, pins, supply pins and a timing model of a placed partition, for
 # the top
 $(STAGE_DIR)/abstract.inputs: $(STAGE_DIR)/place.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/abstract.tcl FORCE
-	$(call input_sums,$(STAGE_SETTINGS))
+	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS TYPICAL_LIBS)
 
 $(STAGE_DIR)/$(LEVEL).lef: $(STAGE_DIR)/abstract.inputs
 	@echo "abstract of $(LEVEL), $(OUTLINE) outline"
-	@$(PNR_RUN) flow/abstract.tcl > $(STAGE_DIR)/abstract.log 2>&1 || (tail -30 $(STAGE_DIR)/abstract.log; exit 1)
+	@for corner in slow fast typical; do \
+	  LIB_CORNER=$$corner $(PNR_RUN) flow/abstract.tcl > $(STAGE_DIR)/abstract_$$corner.log 2>&1 || \
+	    { tail -30 $(STAGE_DIR)/abstract_$$corner.log; exit 1; }; \
+	done
 
 # At the top, the partitions' abstracts are made first
 ifeq ($(LEVEL),epie_engine)
@@ -150,3 +158,18 @@ $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.odb flow/image.tcl
 $(STAGE_DIR)/%_hub.png: $(STAGE_DIR)/%.odb flow/image.tcl
 	IMAGE_DEF=$(STAGE_DIR)/$*.def IMAGE_FILE=$@ IMAGE_AREA="400 0 700 $(if $(filter base,$(OUTLINE)),236,217.1)" \
 	  $(IMAGE_RUN) flow/image.tcl > $(STAGE_DIR)/$*_hub.image.log 2>&1
+
+# Equivalence with the RTL: the synthesized netlist, and the placed one with
+# its scan chains held off
+EQUIV_SETTINGS = RTL_FILES="$(RTL_FILES)" BLACK_BOXES="$(BLACK_BOXES_$(LEVEL))" CLOCKS="$(CLOCKS_$(LEVEL))" \
+  HINTS_DIR=$(LEVEL_DIR)/stages
+
+equiv-synth: $(NETLIST)
+	@echo "equivalence of $(LEVEL), synthesized netlist"
+	@$(EQUIV_SETTINGS) $(EQUIV_RUN) $(LEVEL) $(NETLIST) $(LEVEL_DIR)/equiv
+
+$(STAGE_DIR)/place.v: $(STAGE_DIR)/place.odb
+
+equiv-place: $(STAGE_DIR)/place.v
+	@echo "equivalence of $(LEVEL), placed netlist, $(OUTLINE) outline"
+	@$(EQUIV_SETTINGS) $(EQUIV_RUN) $(LEVEL) $(STAGE_DIR)/place.v $(STAGE_DIR)/equiv scan

@@ -12,7 +12,10 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+# The slow corner, unless a stage asks for another
+set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "slow"}]
+set cell_libs $::env([string toupper $corner]_LIBS)
+foreach lib [concat $cell_libs $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }
 
@@ -30,6 +33,34 @@ proc open_stage {stage} {
 proc save_stage {stage} {
   write_db $::stage_dir/$stage.odb
   write_def $::stage_dir/$stage.def
+}
+
+# Moves the SLVT cells with the most setup slack to LVT, which has the same
+# footprint, until SLVT is at most the given share of the cells. Only cells
+# with more than margin (ps) of slack move. A swap still changes the load on
+# the cell's drivers, so a setup repair should follow.
+proc limit_slvt {share margin} {
+  set cells [get_cells -filter "ref_name =~ *_ASAP7_75t_* && ref_name !~ TAPCELL*"]
+  set slvt [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"]
+  set excess [expr {[llength $slvt] - int($share * [llength $cells])}]
+  if {$excess <= 0} { return 0 }
+  set ranked {}
+  foreach cell $slvt {
+    set worst ""
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    if {$worst ne "" && $worst > $margin} { lappend ranked [list $worst $cell] }
+  }
+  set moved 0
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+    set cell [lindex $entry 1]
+    replace_cell $cell [get_lib_cells */[regsub {_SL$} [get_property $cell ref_name] _L]]
+    incr moved
+  }
+  puts "threshold: $moved of [llength $slvt] SLVT cells moved to LVT, [expr {$excess - $moved}] short"
+  return $moved
 }
 
 # Cells, area, utilization and slack of the stage, one figure a line

@@ -1,8 +1,9 @@
 # Spectral partition: outline, SRAM pairs and pins
 
-# Outline. The width is 368.016 um so that the partition spans 591.984 to
-# 960 um at the top, with its origin on the top's M5 track grid.
-set width 368.016
+# Outline. The partition stands at 591.984 um in the top and its width is a
+# whole number of M5 and M6 track pitches (48 nm), so that the tiles east of
+# it keep their pins on the top's track grid.
+set width 462.864
 set height [dict get {base 204.0 revision 185.1} $outline]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -24,16 +25,28 @@ foreach buffer {x0 x1 s amp r0 r1} {
   lappend pairs [list [sram [format $bank 2]] [sram [format $bank 3]]]
 }
 set core_width [expr {[[[ord::get_db_block] getCoreArea] xMax] / 1000.0}]
-set channel 26.0
-set pin_channel [expr {($core_width - 12 * 16.72 - 4 * $channel) / 2}]
-place_sram_pairs $pairs [list $pin_channel $pin_channel $channel $channel $channel $channel]
+set channel [expr {($core_width - 12 * 16.72) / 6}]
+place_sram_pairs $pairs [lrepeat 6 $channel]
 
 # Hub pins on the south edge: exit wave, commands and test in the first
 # channel, differences and scan outputs in the second
 set first [expr {16.72 + 0.4}]
-set second [expr {3 * 16.72 + $pin_channel + 0.4}]
+set second [expr {3 * 16.72 + $channel + 0.4}]
 place_edge_pins [sorted_ports {cfg_* clk ew_* rst_n scan_en scan_in* test_mode}] south M5 $first 0.096
 place_edge_pins [sorted_ports {df_* scan_out*}] south M5 $second 0.096
+
+# Port registers stand next to their pins, clear of the macros' halo: the
+# command and reset registers in the first channel, the difference
+# registers in the second and the amplitude registers under the north pins.
+# The 271 exit-wave registers are left to the placer, because held in the
+# first channel beside their pins they missed by up to 19 ps.
+set core_height [expr {[[[ord::get_db_block] getCoreArea] yMax] / 1000.0}]
+set first_channel 16.72
+set second_channel [expr {3 * 16.72 + $channel}]
+set port_register_boxes [list \
+  {cfg_* rst_n} [list [expr {$first_channel + 2}] 0 [expr {$first_channel + $channel - 2}] 20] \
+  df_* [list [expr {$second_channel + 2}] 0 [expr {$second_channel + $channel - 2}] 20] \
+  amp_* [list [expr {$first_channel + 2}] [expr {$core_height - 20}] [expr {$first_channel + $channel - 2}] $core_height]]
 
 # Amplitude pins on the north edge over the amplitude store's first channel
 place_edge_pins [sorted_ports amp_*] north M5 $first 0.096

@@ -17,18 +17,18 @@ PIN_CHANNEL_UM = 26.0
 PARTITION_CHANNEL_UM = 12.0
 REVISION_CUT_UM = 18.9
 BASE_HEIGHT_UM = {"obj_tile": 204.0, "spectral": 204.0, "epie_engine": 236.0}
-HUB_END_UM = {"obj_tile": 60.0, "spectral": 120.0}
+HUB_END_UM = {"obj_tile": 60.0, "spectral": 140.0}
 SCAN_MASTERS = re.compile(r"^SDFH")
 BUFFER_MASTERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 PARTITION_PLACES = [
     ("obj_tile", 12.0, "FN"),
     ("obj_tile", 264.0, "FN"),
     ("spectral", 592.0, "N"),
-    ("obj_tile", 972.0, "N"),
-    ("obj_tile", 1224.0, "N"),
+    ("obj_tile", 1066.848, "N"),
+    ("obj_tile", 1318.848, "N"),
 ]
 HUB_X = (516.0, 580.0)
-SPECTRAL_X = (592.0, 960.0)
+SPECTRAL_X = (592.0, 1054.848)
 
 
 def read_lef(paths):
