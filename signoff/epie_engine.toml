@@ -7,7 +7,7 @@ outline = "base"
 
 [files]
 synth = "build/epie_engine/synth.v"
-def = "build/epie_engine/$outline/final.def"
+def = "build/epie_engine/$outline/place.def"
 gds = "build/epie_engine/$outline/final.gds"
 
 [[mode]]
@@ -20,6 +20,16 @@ sdc = ["constraints/epie_engine.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[macro]]
+name = "obj_tile"
+lef = "build/obj_tile/$outline/obj_tile.lef"
+lib = { slow = "build/obj_tile/$outline/obj_tile_slow.lib", fast = "build/obj_tile/$outline/obj_tile_fast.lib", typical = "build/obj_tile/$outline/obj_tile_typical.lib" }
+
+[[macro]]
+name = "spectral"
+lef = "build/spectral/$outline/spectral.lef"
+lib = { slow = "build/spectral/$outline/spectral_slow.lib", fast = "build/spectral/$outline/spectral_fast.lib", typical = "build/spectral/$outline/spectral_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -7,7 +7,7 @@ outline = "base"
 
 [files]
 synth = "build/spectral/synth.v"
-def = "build/spectral/$outline/final.def"
+def = "build/spectral/$outline/place.def"
 gds = "build/spectral/$outline/final.gds"
 
 [[mode]]
@@ -17,6 +17,26 @@ sdc = ["constraints/spectral.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/spectral.sdc"]
+
+# Hub and amplitude interfaces, reset and scan data: 80% of the period
+# outside the pin
+[[timing.port]]
+name = ["ew_*", "cfg_*", "df_*", "amp_*", "rst_n", "scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+
+# Test controls: 30% outside, the rest for their buffer trees
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
 
 [[macro]]
 name = "fakeram_256x128"
