@@ -64,7 +64,7 @@ PLACE_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
 export PLACE_REPAIR_HOOK PLACE_OPTIONS_HOOK
 
-.PHONY: synth floorplan pdn place abstract check-floorplan images place-all equiv-synth equiv-place FORCE
+.PHONY: synth floorplan pdn place abstract check-floorplan images place-all equiv-synth equiv-place doc-images doc-image FORCE
 
 synth: $(NETLIST)
 floorplan: $(STAGE_DIR)/floorplan.odb
@@ -173,3 +173,15 @@ $(STAGE_DIR)/place.v: $(STAGE_DIR)/place.odb
 equiv-place: $(STAGE_DIR)/place.v
 	@echo "equivalence of $(LEVEL), placed netlist, $(OUTLINE) outline"
 	@$(EQUIV_SETTINGS) $(EQUIV_RUN) $(LEVEL) $(STAGE_DIR)/place.v $(STAGE_DIR)/equiv scan
+
+# Pictures for the documents, from the placed layouts
+doc-images:
+	$(MAKE) doc-image LEVEL=epie_engine OUTLINE=base IMAGE_WIDTH=1200
+	$(MAKE) doc-image LEVEL=epie_engine OUTLINE=revision IMAGE_WIDTH=1200
+	$(MAKE) doc-image LEVEL=obj_tile OUTLINE=base IMAGE_WIDTH=1200
+	$(MAKE) doc-image LEVEL=spectral OUTLINE=base IMAGE_WIDTH=1800
+
+doc-image: $(STAGE_DIR)/place.odb
+	@mkdir -p doc/images
+	IMAGE_DEF=$(STAGE_DIR)/place.def IMAGE_FILE=doc/images/$(LEVEL)_$(OUTLINE)_place.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  $(IMAGE_RUN) flow/image.tcl > $(STAGE_DIR)/doc_image.log 2>&1

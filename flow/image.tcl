@@ -9,4 +9,8 @@ set area {}
 if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
   set area [list -area $::env(IMAGE_AREA)]
 }
-save_image -width 2400 {*}$area -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)] && $::env(IMAGE_WIDTH) ne ""} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$area -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)

@@ -22,6 +22,15 @@ r02     spectral     base      placement  -61.3     -22,954    0          -     
 r02     spectral     revision  placement  -63.3     -15,222    0          -         -      -            167,156
 r02     epie_engine  base      placement  0         0          0          -         -      8,154        53,653
 r02     epie_engine  revision  placement  0         0          0          -         -      -            53,665
+r09     obj_tile     -         synthesis  +0.8      -          -          -         -      3,324        26,155
+r09     spectral     -         synthesis  -111.8    -          -          -         -      17,725       140,389
+r09     epie_engine  -         synthesis  +1.4      -          -          -         -      6,357        43,033
+r09     obj_tile     base      placement  0         0          0          -         -      4,233        34,345
+r09     obj_tile     revision  placement  0         0          0          -         -      4,223        34,129
+r09     spectral     base      placement  0         0          0          -         -      20,779       156,499
+r09     spectral     revision  placement  -10.6     -54.8      0          -         -      21,371       161,541
+r09     epie_engine  base      placement  0         0          0          -         -      8,243        54,355
+r09     epie_engine  revision  placement  0         0          0          -         -      8,178        53,771
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the
@@ -41,4 +50,5 @@ r05   ``r05_fft_area.rst``              constant L=16 twiddles; what did not pay
 r06   ``r06_murphi.rst``                scheduler rules hold; settle wait after a drop
 r07   ``r07_mutants.rst``               mutant bars pass; four survivors to answer
 r08   ``r08_mutants_retest.rst``        two survivors caught by widened cases; two listed
+r09   ``r09_refloorplan.rst``           spectral 462.864 um wide, die 1,558.848 um; every level placed
 ====  ================================  ===========================================================
