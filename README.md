@@ -1,0 +1,101 @@
+# Dhanbad-PRE
+
+Dhanbad-PRE is one ePIE update engine of a live ptychography reconstruction
+processor, built in ASAP7 for a 1.35 GHz core clock. For every scan position
+it gathers a 64x64 patch of a 256x256 complex object, multiplies it by the
+probe, takes the 2D FFT, replaces the Fourier modulus with the measured
+amplitude, transforms back and scatters the object and probe updates, one
+position every 2,048 cycles. The block has two levels: the top
+`epie_engine` (hub, register port, bus corridor) over four `obj_tile`
+partitions and one `spectral` partition, with 92 SRAM macros.
+
+![Top level after placement, base outline](doc/images/epie_engine_base_place.png)
+
+## Targets and results
+
+Figures come from the runs in the last column; each record in `runs/`
+names the commit it ran at (r09: commit 1fc0802; bench and mutants (r08):
+commit 382b22c). The CI run of commit 001ccd8 repeats them all.
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | after placement only: 0 ps at every level in the base outline; `spectral` -10.6 ps in the revision | r09 |
+| hold, fast corner (8 ps uncertainty) | no negative slack | not measured yet (no clock tree) | - |
+| throughput | cycles a position x lanes <= 16,384 | 2,048 x 8 = 16,384 | bench `workload`, r08 |
+| release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain`, r08 |
+| utilization, base outline | 60% a partition | `obj_tile` 54.9% (macro-limited), `spectral` 58.1% | r09 |
+| utilization, revised outline | <= 66% | `obj_tile` 60.5%, `spectral` 64.7% | r09 |
+| channels between partitions | <= 12 um | 12 um | r09, floorplan check |
+| SLVT share | <= 35% of cells | `obj_tile` 17.4%, `spectral` 32.2%, top 15.9% | r09 |
+| scan chains | <= 2,500 flops | longest 1,797 (`spectral`), 1,505 (tile), 1,780 (hub) | r09 |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | not analysed yet | - |
+| size | about 310,000 cells, 92 SRAMs | 288,042 cells synthesized, 348,234 placed; 92 SRAMs | r09 |
+| sign-off | SIGNOFF PASS at every level, both outlines | not run whole; lock, design, bench and mutants pass, early sign-off passes at every level | r08, r09 |
+
+## What is closed and what is open
+
+Closed: the specification with its review table, the bit-accurate
+reference model and its cases, the full RTL at LANES = 8, the Murphi models
+of the scheduler, the self-checking testbench (all ten runs pass, mutant
+bars pass with two listed survivors), constraints for both modes, and every
+level synthesized and placed in both outlines on the re-derived floorplan,
+with the floorplan checks, early sign-off and equivalence of every placed
+netlist passing.
+
+Open, and listed in `signoff/pending` where a run shows a miss:
+
+- The design is **not signed off**. No level has a clock tree, routing or
+  GDS yet, so no whole sign-off has run, and the hand-off views (GDS, LEF,
+  Liberty, netlist, SPEF, SDC) and the revised north pin list are not
+  delivered.
+- `spectral` misses setup by 10.6 ps after placement in the revised outline
+  (input ports into their pin registers).
+- Several FFT and CORDIC paths pass with 3 to 10 ps at placement; they need
+  another pipeline stage before the clock tree and routing take that
+  margin (r09).
+- `spectral` is 140,389 cells at synthesis, twice its plan and above the
+  roughly 110,000 cells that the sign-off command handles in one level on
+  this machine (r01, r05). Its whole sign-off may not fit.
+- The farthest tile pin is 779 um from the hub, and the worst hub-to-tile
+  path meets with ideal clocks by less than the OCV on the unshared clock
+  (r09).
+- Review findings B2 (flat timing), B3 (top IR drop), B4 (reset port
+  timing) and case R2 (published port clock arrival) wait for layouts with
+  a clock tree; the scan shift simulation through every chain and the
+  four-state reset check at each partition are not written yet.
+
+## Building and testing
+
+The project needs the installed synthesis, layout, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst), Verilator,
+OpenROAD, Python 3 with NumPy, and the sign-off command `signoff`, which
+judges every level (`signoff help`). Only a `SIGNOFF PASS` from it counts as
+signed off.
+
+`build/` holds every result and is rebuilt from the committed files. Make
+it a link to a scratch folder before the first build.
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks at every level, the flow through placement at every level, floorplan checks, early sign-off and equivalence |
+| `make sim TEST=workload` | one bench run in the four-state simulator |
+| `make model-test` | reference model self-tests |
+| `make cases` | regenerate `tests/cases/` from the model |
+| `make model` | Murphi models of the scheduler (not in CI) |
+| `make place LEVEL=obj_tile OUTLINE=base` | synthesis and the flow through placement of one level |
+| `make signoff` | every level from a clean checkout, with sign-off |
+
+## Where things are
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, floorplan and clocking, design review |
+| `rtl/` | SystemVerilog, one module a file |
+| `tb/` | the top-level testbench and simulation models of kit cells |
+| `model/` | bit-accurate reference model, case generator, Murphi models |
+| `tests/cases/` | vectors written by the model |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, power grid, pins, scan and placement stages |
+| `tools/` | tool commands, synthesis script, tool versions |
+| `signoff/` | sign-off configurations, locked limits, pending items |
+| `runs/` | run table and records |
