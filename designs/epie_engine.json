@@ -88,7 +88,8 @@
       "+test=reset_reg_odd",
       "+test=reset_reg_open",
       "+test=reset_core",
-      "+test=reset_load"
+      "+test=reset_load",
+      "+test=drop_late_frame"
     ]
   },
   "spec": "doc/spec.rst",

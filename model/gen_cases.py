@@ -109,6 +109,13 @@ RESET_SHORT = [
     position(4, 8, "S"), position(129, 130), position(145, 143, "L"),
 ]
 
+# The scheduler model's counterexample: a drop still on its way to the
+# amplitude store while the next F2 looks for its frame. The bench holds the
+# fourth frame back.
+DROP_LATE_FRAME = [
+    position(0, 0, "S"), position(128, 0), position(250, 0), position(0, 128, "L"),
+]
+
 FACTORS_ONE = [(q412(0.75), q412(0.5))]
 FACTORS_TWO = [(q412(0.75), q412(0.5)), (q412(0.625), q412(0.875))]
 FACTORS_STRONG = [(q412(0.75), q412(0.5)), (q412(15), q412(15))]
@@ -127,6 +134,7 @@ CASE_LIST = [
     ("misframed", MISFRAMED, FACTORS_BRIGHT, "bright"),
     ("load_readback", [], [], "random"),
     ("reset_short", RESET_SHORT, FACTORS_BRIGHT, "bright"),
+    ("drop_late_frame", DROP_LATE_FRAME, FACTORS_ONE, "normal"),
 ]
 
 

@@ -866,6 +866,7 @@ module epie_tb;
   localparam int MidPortIdle = 1;
   localparam int MidPortOpen = 2;
   localparam int MidPeriod   = 3;
+  localparam int MidLateFrame = 4;
 
   // The last position of a stream ends early, because no later position
   // waits for its I2. The sustained period is therefore read while the
@@ -890,6 +891,17 @@ module epie_tb;
     end
   endtask
 
+  // The source stops after the third amplitude frame and sends the fourth
+  // 5,000 cycles later, while the position before it was dropped.
+  task automatic hold_fourth_frame();
+    wait (amp_frames == 2 && amp_frame_beats > 900);
+    amp_stop_at_frame = 1'b1;
+    wait (amp_enable == 1'b0);
+    amp_stop_at_frame = 1'b0;
+    repeat (5000) @(negedge clk);
+    amp_enable = 1'b1;
+  endtask
+
   task automatic run_case(input string name, input int mid_action);
     read_case(name);
     cycle_budget = cycle + 30000 + 6000 * position_count
@@ -912,6 +924,7 @@ module epie_tb;
         port_reset_open();
       end
       MidPeriod: sample_steady_period();
+      MidLateFrame: hold_fourth_frame();
       default: ;
     endcase
     phase = "streams";
@@ -1233,6 +1246,7 @@ module epie_tb;
       "reset_reg_open": run_case("reset_short", MidPortOpen);
       "reset_core":     run_reset_core();
       "reset_load":     run_reset_load();
+      "drop_late_frame": run_case("drop_late_frame", MidLateFrame);
       default:          abort({"unknown test ", test_name});
     endcase
 
