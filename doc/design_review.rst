@@ -41,9 +41,10 @@ L5    serious   An out-of-range last position leaves its        A dropped positi
                 predecessor waiting forever, and a late first   and its sweep-start flag on; the first          ``batch_sweep``
                 position of a new batch sees a timing-          position after a last flag is held.
                 dependent probe.
-B1    serious   Tile cells do not fit at 60% and 66%.           Tiles 240 um wide, base sized at 59.5%, SRAM    First synthesis's cell area per level in runs/; the   open
-                                                                clocks ahead of their flops, cells counted at   floorplan check in both outlines
-                                                                synthesis and as placed.
+B1    serious   Tile cells do not fit at 60% and 66%.           Tiles 240 um wide, base sized at 59.5%, SRAM    First synthesis's cell area per level (r01, r09);     covered
+                                                                clocks ahead of their flops, cells counted at   the floorplan derived from it (``spectral`` widened
+                                                                synthesis and as placed.                        to 462.864 um); the floorplan check in both
+                                                                                                                outlines (r09)
 B2    serious   The top tree balanced at partition pins, not    Balance at the registers from the partitions'   Flat timing script across the hierarchy at the slow   open
                 at their registers, costs 300 ps on the         timing views; 80% of the period outside         and fast corners
                 corridor.                                       each partition port.
