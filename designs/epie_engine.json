@@ -95,7 +95,9 @@
   "spec": "doc/spec.rst",
   "model": "model/epie_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "obj_tile",
+    "spectral"
   ],
   "platform": "asap7",
   "flow": {
