@@ -16,6 +16,9 @@ PLACE_REPAIR_HOOK := tools/place_repair.tcl
 # Prices of repair at placement
 PLACE_OPTIONS_HOOK := tools/place_options.tcl
 
+# Clock tree: the builder's own skew bound
+CTS_HOOK := tools/cts_options.tcl
+
 # Equivalence with the RTL: tools/equiv.sh LEVEL NETLIST WORK_DIR [scan]
 EQUIV_RUN = bash tools/equiv.sh
 
