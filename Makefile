@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/route.mk
 
 TEST ?= workload
 SEED ?= 1

@@ -31,6 +31,7 @@ r09     spectral     base      placement  0         0          0          -     
 r09     spectral     revision  placement  -10.6     -54.8      0          -         -      21,371       161,541
 r09     epie_engine  base      placement  0         0          0          -         -      8,243        54,355
 r09     epie_engine  revision  placement  0         0          0          -         -      8,178        53,771
+r10     obj_tile     base      groute     -40.6     -666       -36.8      43 edges  -      -            34,247
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the
@@ -51,4 +52,5 @@ r06   ``r06_murphi.rst``                scheduler rules hold; settle wait after 
 r07   ``r07_mutants.rst``               mutant bars pass; four survivors to answer
 r08   ``r08_mutants_retest.rst``        two survivors caught by widened cases; two listed
 r09   ``r09_refloorplan.rst``           spectral 462.864 um wide, die 1,558.848 um; every level placed
+r10   ``r10_tile_clock_tree.rst``       port hold window, SRAM clock lead and the north SRAM row's track grid
 ====  ================================  ===========================================================

@@ -1,0 +1,179 @@
+# Clock tree, with the SRAMs' clock pins on the register tree
+
+source flow/setup.tcl
+source flow/scan.tcl
+open_stage place
+if {$::env(PLACE_OPTIONS_HOOK) ne ""} {
+  source $::env(PLACE_OPTIONS_HOOK)
+}
+
+# The platform's clock wire value (51 ohm/um) is that of the lower layers.
+# The tree is routed on M5, at 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+# Instances and clock pins of the SRAMs
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [$inst findITerm clk]
+      if {$pin ne "NULL"} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
+# The tree builder puts macros on a tree of their own, which arrives far
+# from the flops' tree. The SRAMs are taken off the clock before the tree
+# and hung on the register tree after it.
+set sram_pins [sram_clock_pins]
+set clock_net [[lindex $sram_pins 0] getNet]
+foreach pin $sram_pins {
+  $pin disconnect
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off [$clock_net getName]"
+
+# Tree
+set_cts_config -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -apply_ndr none
+estimate_parasitics -placement
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+} else {
+  clock_tree_synthesis
+}
+set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+# Inputs of the buffers of the ungated tree, traced from the clock port
+# through buffers
+proc root_tree_inputs {net} {
+  set found {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set front [lassign $front net]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend found $pin
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+# Late arrival (ps) at an odb pin
+proc arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  get_property [get_pins $name] arrival_max_rise
+}
+
+# Nearest tree buffer input that the clock reaches by the given time. A tap
+# next to a standing load keeps the new stub short, since a long one slowed
+# whole branches of the tree.
+proc tree_tap {pin inputs latest} {
+  lassign [object_centre $pin] x y
+  set best ""
+  foreach input $inputs {
+    if {[arrival $input] > $latest} continue
+    lassign [object_centre $input] tree_x tree_y
+    set distance [expr {abs($tree_x - $x) + abs($tree_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $input
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed at the
+# nearest input of a tree buffer that the clock reaches 20 ps ahead of the
+# mean flop. A bare pin on a tree net slowed that net's edge to 150 ps.
+# Taps further up, which would clock the SRAMs early, need long stubs on
+# the trunks, and these delayed the flops under them by 40 to 80 ps.
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {![[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set latest_tap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 20.0}]
+set tree_inputs [root_tree_inputs $clock_net]
+
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach pin $sram_pins {
+  set macro [$pin getInst]
+  set tap [tree_tap $pin $tree_inputs $latest_tap]
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$tap getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [object_centre $pin] x y
+  set box [$macro getBBox]
+  $buffer setLocation [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 3000 : [$box xMax] + 3000}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock from %s, tapped at %.1f ps" [$macro getName] [[$tap getNet] getName] [arrival $tap]]
+  incr index
+}
+detailed_placement
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "cts: before repair"
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_cts
+report_clock_skew
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max
+report_checks -path_delay min
+
+# Insertion delay and clock slew at the flops, and arrival at the SRAMs
+proc report_tree {} {
+  set arrivals {}
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [$pin instance]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+      puts [format "tree: SRAM %s arrival %.1f ps" [get_full_name $cell] $arrival]
+      continue
+    }
+    lappend arrivals $arrival
+    lappend slews [get_property $pin slew_max_rise]
+  }
+  set count [llength $arrivals]
+  puts [format "tree: %d flops, arrival min %.1f mean %.1f max %.1f ps" $count \
+    [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / $count}] [tcl::mathfunc::max {*}$arrivals]]
+  puts [format "tree: clock slew at flops mean %.1f max %.1f ps" \
+    [expr {[tcl::mathop::+ {*}$slews] / $count}] [tcl::mathfunc::max {*}$slews]]
+}
+report_tree
+puts "cts: cells added [expr {[llength [$block getInsts]] - $cells_before}], of these $tree_cells by the tree"
+
+report_stage cts
+save_stage cts
