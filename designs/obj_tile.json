@@ -48,7 +48,6 @@
       "rtl/reset_sync.sv",
       "rtl/rotate_down.sv",
       "rtl/rotate_up.sv",
-      "rtl/sched_queue.sv",
       "rtl/spectral.sv",
       "rtl/spectral_amp_store.sv",
       "rtl/spectral_block_mask.sv",

@@ -53,7 +53,6 @@
       "rtl/reset_sync.sv",
       "rtl/rotate_down.sv",
       "rtl/rotate_up.sv",
-      "rtl/sched_queue.sv",
       "rtl/sync_2ff.sv",
       "rtl/tile_bank.sv",
       "rtl/tile_lane.sv",

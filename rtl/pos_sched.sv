@@ -85,6 +85,7 @@ module pos_sched (
   logic queue_pop;
   logic queue_empty;
   logic queue_full;
+  logic [$clog2(QUEUE_DEPTH):0] queue_count;
   logic [17:0] queue_data;
   logic ready_enable;
 
@@ -168,7 +169,7 @@ module pos_sched (
   assign queue_push = pos_valid & pos_ready & run;
   assign queue_pop = ~head_valid & ~queue_empty;
 
-  sched_queue #(
+  hub_fifo #(
     .WIDTH(18),
     .DEPTH(QUEUE_DEPTH)
   ) u_queue (
@@ -177,10 +178,12 @@ module pos_sched (
     .push(queue_push),
     .push_data(pos_data[17:0]),
     .pop(queue_pop),
-    .pop_data(queue_data),
+    .head(queue_data),
     .empty(queue_empty),
-    .full(queue_full)
+    .count(queue_count)
   );
+
+  assign queue_full = (queue_count == ($clog2(QUEUE_DEPTH) + 1)'(QUEUE_DEPTH));
 
   // Head decisions
   assign newest = ~parity;
