@@ -15,7 +15,7 @@ partitions and one `spectral` partition, with 92 SRAM macros.
 
 Figures come from the runs in the last column; each record in `runs/`
 names the commit it ran at (r09: commit 1fc0802; bench and mutants (r08):
-commit 382b22c). The CI run of commit 001ccd8 repeats them all.
+commit 382b22c). CI repeats the bench, mutant, placement, floorplan, early sign-off and equivalence checks on every landing.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -44,10 +44,16 @@ netlist passing.
 
 Open, and listed in `signoff/pending` where a run shows a miss:
 
-- The design is **not signed off**. No level has a clock tree, routing or
-  GDS yet, so no whole sign-off has run, and the hand-off views (GDS, LEF,
+- The design is **not signed off**. Only a trial clock tree and global
+  route of one tile exists (r10); no level is routed in detail or has a
+  GDS, so no whole sign-off has run, and the hand-off views (GDS, LEF,
   Liberty, netlist, SPEF, SDC) and the revised north pin list are not
   delivered.
+- The tile trial (r10) found three problems for the full pass: hold at the
+  partition ports has a window of only 17 ps under the present budgets and
+  derates, the SRAM clocks arrive after their flops instead of 50 ps ahead,
+  and the north SRAM row of a tile sits off the M4 track grid, so detailed
+  routing cannot reach its pins.
 - `spectral` misses setup by 10.6 ps after placement in the revised outline
   (input ports into their pin registers).
 - Several FFT and CORDIC paths pass with 3 to 10 ps at placement; they need
@@ -83,6 +89,8 @@ it a link to a scratch folder before the first build.
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model` | Murphi models of the scheduler (not in CI) |
 | `make place LEVEL=obj_tile OUTLINE=base` | synthesis and the flow through placement of one level |
+| `make cts route LEVEL=obj_tile OUTLINE=base` | clock tree and global route of a placed level (trial) |
+| `make doc-images` | the layout pictures in `doc/images/` |
 | `make signoff` | every level from a clean checkout, with sign-off |
 
 ## Where things are
@@ -95,7 +103,7 @@ it a link to a scratch folder before the first build.
 | `model/` | bit-accurate reference model, case generator, Murphi models |
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, pins, scan and placement stages |
+| `flow/` | floorplan, power grid, pins, scan, placement, clock tree and routing stages |
 | `tools/` | tool commands, synthesis script, tool versions |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `runs/` | run table and records |
