@@ -7,3 +7,7 @@ sim_run = poppy sim -f $(1) --top $(2) --threads 1 $(3)
 
 # The same bench in Verilator, as the sign-off command builds it
 VERILATOR_RUN = verilator --binary --timing --assert -j 4 -Wno-fatal
+
+# A gate-level netlist with the kit's cell models, untimed, for the scan
+# shift check of tb/dft; the file list and top follow as -f F --top T
+GATE_SIM_RUN = poppy sim --threads 1 -nospecify
