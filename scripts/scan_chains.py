@@ -966,7 +966,7 @@ def command_summary(args):
         lines.append(f"shift cycles {cycles.group(1)} at {cycles.group(2)} ns")
     if args.seconds is not None:
         lines.append(f"simulation seconds {args.seconds}")
-    lines.append(f"simulator exit {args.sim_rc}")
+    lines.append(f"simulator exit {args.sim_rc}" if args.sim_log else "simulation not run, the trace failed")
     lines.append("result " + ("PASS" if passed else "FAIL"))
     text = "\n".join(lines) + "\n"
     os.makedirs(os.path.dirname(os.path.abspath(args.summary)), exist_ok=True)
