@@ -176,6 +176,8 @@ class Design:
     pins: dict = field(default_factory=dict)
     wires: list = field(default_factory=list)
     special_wires: list = field(default_factory=list)
+    wire_count: int = 0
+    special_count: int = 0
 
 
 def points(tokens, index, where):
@@ -440,7 +442,10 @@ class Wiring:
                     self.via(name, orient, number(corner[0], self.where), number(corner[1], self.where))
 
 
-def read_def(path, library):
+def read_def(path, library, routing=True):
+    """The DEF's die, rows, vias, components and pins. Of the routing only
+    the shapes that reach above the die are kept, since a routed top has
+    millions."""
     design = Design(path)
     section = None
     for line, tokens in statements(path):
@@ -478,11 +483,18 @@ def read_def(path, library):
         elif section == "PINS":
             pin = parse_pin(tokens, where)
             design.pins[pin.name] = pin
-        elif section in ("NETS", "SPECIALNETS"):
+        elif section in ("NETS", "SPECIALNETS") and routing:
+            if design.die is None:
+                raise InputError(f"{where}: routing before DIEAREA")
             wiring = Wiring(design, library, section == "SPECIALNETS", tokens[1], where)
             wiring.read(tokens)
-            target = design.special_wires if section == "SPECIALNETS" else design.wires
-            target.extend((tokens[1],) + shape for shape in wiring.shapes)
+            above = [(tokens[1],) + shape for shape in wiring.shapes if shape[1][3] > design.die[3]]
+            if section == "SPECIALNETS":
+                design.special_wires.extend(above)
+                design.special_count += len(wiring.shapes)
+            else:
+                design.wires.extend(above)
+                design.wire_count += len(wiring.shapes)
     if design.die is None or not design.units:
         raise InputError(f"{path}: no DIEAREA or UNITS")
     return design
@@ -642,8 +654,8 @@ def check(base, revision, library, document, row_um):
         above(f"{what} of net {net} on {layer}", box)
     for net, layer, box, what in revision.special_wires:
         above(f"special {what} of net {net} on {layer}", box)
-    facts["wire_shapes"] = len(revision.wires)
-    facts["special_shapes"] = len(revision.special_wires)
+    facts["wire_shapes"] = revision.wire_count
+    facts["special_shapes"] = revision.special_count
     return violations, facts
 
 
@@ -664,7 +676,7 @@ def main():
     try:
         library = Library()
         read_lef(arguments.lef, library)
-        base = read_def(arguments.base, library)
+        base = read_def(arguments.base, library, routing=False)
         revision = read_def(arguments.revision, library)
         violations, facts = check(base, revision, library, arguments.document, arguments.row)
     except InputError as error:
