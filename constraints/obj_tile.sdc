@@ -30,13 +30,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Hub interface and scan data: 80% of the period lies outside the pin
+# Hub interface and scan data: 75% of the period lies
+# outside the pin, and data changes no earlier than 5% after the clock
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_inputs [get_ports {dn_* rst_n scan_in*}]
-set_input_delay {*}$outside -max [expr {0.8 * $period}] $port_inputs
-set_input_delay {*}$outside -min 0 $port_inputs
-set_output_delay {*}$outside -max [expr {0.8 * $period}] [all_outputs]
+set_input_delay {*}$outside -max [expr {0.75 * $period}] $port_inputs
+set_input_delay {*}$outside -min [expr {0.05 * $period}] $port_inputs
+set_output_delay {*}$outside -max [expr {0.75 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Test controls: 30% outside, the rest for their trees

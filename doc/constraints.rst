@@ -36,9 +36,23 @@ ports                                          outside the port (func)     shift
 register port                                  2.5 ns of ``reg_clk``       30% of 10 ns
 scan ports, ``scan_en``, ``test_mode``,        30% of the period           30% of 10 ns
 ``rst_n``
-partition ports (``dn_``, ``up_``, ``ew_``,    80% of the period           80% of 10 ns
-``df_``, ``cfg_``, ``amp_``)                   (592.6 ps)
+partition ports (``dn_``, ``up_``, ``ew_``,    75% of the period           75% of 10 ns
+``df_``, ``cfg_``, ``amp_``)                   (555.5 ps), inputs change
+                                               no earlier than 5%
+                                               (37.0 ps)
 =============================================  ==========================  ======================
+
+A partition's inputs go straight to port registers, so the inside of a
+port budget only has to hold a pin buffer, some wire and the setup time,
+and the outside gets the rest for the corridor. At 80% outside with a
+minimum of 0, the first tile clock tree showed that this cannot be closed:
+with about 300 ps of insertion delay and 5% derates, the register of an
+input port may be clocked up to 50 ps after the mean arrival, so an input
+path had to take at least 55 ps for hold and at most 62 ps for setup. We
+give the inside 25% (185 ps) and let the outside promise 5% of the period
+as its shortest delay, which the hub's launching flop and the corridor's
+buffers exceed at the fast corner. The top's own timing, with the
+partitions' timing views, checks that promise on every real path.
 
 Exceptions
 ==========

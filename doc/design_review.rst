@@ -46,7 +46,7 @@ B1    serious   Tile cells do not fit at 60% and 66%.           Tiles 240 um wid
                                                                 synthesis and as placed.                        to 462.864 um); the floorplan check in both
                                                                                                                 outlines (r09)
 B2    serious   The top tree balanced at partition pins, not    Balance at the registers from the partitions'   Flat timing script across the hierarchy at the slow   open
-                at their registers, costs 300 ps on the         timing views; 80% of the period outside         and fast corners
+                at their registers, costs 300 ps on the         timing views; 75% of the period outside         and fast corners
                 corridor.                                       each partition port.
 B3    serious   A 100 um bump array gives about 7% drop.        Bumps 50 um apart, each feeding 16 um of its    Sign-off drop check at the top with those sources     open
                                                                 M9 strap.

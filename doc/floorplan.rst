@@ -101,16 +101,19 @@ Timing budgets
 ==============
 
 The period is 740.7 ps. Each partition port is registered next to its pin,
-and its budget gives 80% of the period to the outside of the port (592.6 ps),
-which leaves 148 ps inside. A hop between a hub register and a tile register
-then has
+and its budget gives 75% of the period to the outside of the port
+(555.5 ps), which leaves 185 ps inside for the pin buffer, the wire to the
+register and its setup time (Timing constraints, Port budgets). A hop from
+a hub register to a tile register must reach the tile's pin within the
+outside budget, less the OCV on the clock that the two do not share:
 
-    740.7 - 22 - 60 - 2 x 148 = 362 ps,
+    555.5 - 60 = 495 ps,
 
-where 22 ps is the setup uncertainty and 60 ps the 5% OCV on about 600 ps of
-clock that the hub and a far tile do not share. The farthest tile pin, the
-last of ``u_tile3``, is 779 um east of the hub's edge at 580 um. At about
-0.39 ps/um on M6 with repeaters that takes 300 ps, inside the 362 ps.
+where 60 ps is the 5% OCV on about 600 ps of unshared clock. The hub
+register's clock-to-output and output buffer take about 60 ps of that. The
+farthest tile pin, the last of ``u_tile3``, is 779 um east of the hub's edge
+at 580 um. At about 0.39 ps/um on M6 with repeaters that takes 300 ps,
+inside the 435 ps left.
 
 The placement estimate of the top is slower, because it takes the average
 wire values of all layers and the placer spreads the hub's registers along
