@@ -6,6 +6,8 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/checks.mk
+include tb/dft/dft.mk
 
 TEST ?= workload
 SEED ?= 1
@@ -25,6 +27,11 @@ help:
 	@echo "make cases                 regenerate tests/cases from the model"
 	@echo "make model                 Murphi models of the scheduler (not in CI)"
 	@echo "make place LEVEL=.. OUTLINE=..  flow through placement"
+	@echo "make final gds LEVEL=.. OUTLINE=..  clock tree, routing, final views and GDS"
+	@echo "make scan-shift LEVEL=.. OUTLINE=..  scan shift simulation through every chain"
+	@echo "make xcheck LEVEL=..       four-state check of the control outputs after reset"
+	@echo "make check-revision LEVEL=..  revision pins and ceded strip against the base"
+	@echo "make flat-timing OUTLINE=.. CORNER=..  timing across the hierarchy"
 	@echo "make ci                    what CI runs"
 	@echo "make signoff               every level from a clean checkout, with sign-off"
 
