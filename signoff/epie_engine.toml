@@ -7,7 +7,7 @@ outline = "base"
 
 [files]
 synth = "build/epie_engine/synth.v"
-def = "build/epie_engine/$outline/place.def"
+def = "build/epie_engine/$outline/final.def"
 gds = "build/epie_engine/$outline/final.gds"
 
 [[mode]]
@@ -24,11 +24,13 @@ name = "fakeram_256x128"
 [[macro]]
 name = "obj_tile"
 lef = "build/obj_tile/$outline/obj_tile.lef"
+gds = "build/obj_tile/$outline/final.gds"
 lib = { slow = "build/obj_tile/$outline/obj_tile_slow.lib", fast = "build/obj_tile/$outline/obj_tile_fast.lib", typical = "build/obj_tile/$outline/obj_tile_typical.lib" }
 
 [[macro]]
 name = "spectral"
 lef = "build/spectral/$outline/spectral.lef"
+gds = "build/spectral/$outline/final.gds"
 lib = { slow = "build/spectral/$outline/spectral_slow.lib", fast = "build/spectral/$outline/spectral_fast.lib", typical = "build/spectral/$outline/spectral_typical.lib" }
 
 [[inserted]]

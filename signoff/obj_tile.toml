@@ -7,7 +7,7 @@ outline = "base"
 
 [files]
 synth = "build/obj_tile/synth.v"
-def = "build/obj_tile/$outline/place.def"
+def = "build/obj_tile/$outline/final.def"
 gds = "build/obj_tile/$outline/final.gds"
 
 [[mode]]
@@ -18,12 +18,12 @@ sdc = ["constraints/obj_tile.sdc"]
 name = "shift"
 sdc = ["constraints/obj_tile.sdc"]
 
-# Hub interface, reset and scan data: 80% of the period outside the pin
+# Hub interface, reset and scan data: 75% of the period outside the pin
 [[timing.port]]
 name = ["dn_*", "up_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func", "shift"]
-input_pct = [0.0, 80.0]
-output_pct = [0.0, 80.0]
+input_pct = [5.0, 75.0]
+output_pct = [0.0, 75.0]
 
 # Test controls: 30% outside, the rest for their buffer trees
 [[timing.port]]

@@ -7,7 +7,7 @@ outline = "base"
 
 [files]
 synth = "build/spectral/synth.v"
-def = "build/spectral/$outline/place.def"
+def = "build/spectral/$outline/final.def"
 gds = "build/spectral/$outline/final.gds"
 
 [[mode]]
@@ -18,13 +18,13 @@ sdc = ["constraints/spectral.sdc"]
 name = "shift"
 sdc = ["constraints/spectral.sdc"]
 
-# Hub and amplitude interfaces, reset and scan data: 80% of the period
+# Hub and amplitude interfaces, reset and scan data: 75% of the period
 # outside the pin
 [[timing.port]]
 name = ["ew_*", "cfg_*", "df_*", "amp_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func", "shift"]
-input_pct = [0.0, 80.0]
-output_pct = [0.0, 80.0]
+input_pct = [5.0, 75.0]
+output_pct = [0.0, 75.0]
 
 # Test controls: 30% outside, the rest for their buffer trees
 [[timing.port]]
