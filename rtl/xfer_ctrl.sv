@@ -348,9 +348,18 @@ module xfer_ctrl (
     end
   end
 
+  // objout_tlast is reset and only takes a head that is popped, since the
+  // FIFO's storage is not reset and tlast must be known while tvalid is low
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      objout_tlast <= 1'b0;
+    end else if (!objout_tvalid || delivered) begin
+      objout_tlast <= spare_valid ? spare_last : out_pop && fifo_head[128];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!objout_tvalid || delivered) begin
-      objout_tlast <= spare_valid ? spare_last : fifo_head[128];
       objout_tdata <= spare_valid ? spare_data : fifo_head[127:0];
     end
     if (out_pop) begin
