@@ -1,44 +1,84 @@
-// 64-point FFT engine, two transforms side by side, four positions of each
-// per cycle. Every lane owns one 32-stage shift register that the forward
-// and the inverse share: the butterflies of each direction read and write
-// it at their own taps, picked by the tag (valid, direction, group) that
-// moves along with the data. The taps are placed so that both directions
-// reach the L=64 twiddle multiplier at the same stage, which is then shared
-// too. A pair of transforms leaves exactly FFT_LATENCY cycles after it came.
-module fft_engine (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               in_valid,
-  input  logic [3:0]         in_group,
-  input  logic               in_inverse,
-  input  logic signed [4:0]  in_shift,
-  input  logic [255:0]       in_data,
-  output logic               out_valid,
-  output logic [3:0]         out_group,
-  output logic [255:0]       out_data
+// 64-point FFT engine, two transforms side by side, FFT_POINTS positions of
+// each per cycle (position FFT_POINTS*g + l of group g in lane l, the second
+// transform in the upper half of the lanes). Every lane owns one shift
+// register of FFT_LATENCY stages that the forward and the inverse share: the
+// butterflies of each direction read and write it at their own taps, picked
+// by the tag (valid, direction, group) that moves along with the data. A
+// butterfly of stride s positions pairs lanes in one stage when s is below
+// FFT_POINTS, and otherwise pairs stages s/FFT_POINTS apart in one lane. The
+// taps are placed so that both directions reach the L=64 twiddle multiplier
+// at the same stage, which is then shared too. A pair of transforms leaves
+// exactly FFT_LATENCY cycles after it came.
+module fft_engine
+  import epie_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                in_valid,
+  input  logic [GROUP_W-1:0]  in_group,
+  input  logic                in_inverse,
+  input  logic signed [4:0]   in_shift,
+  input  logic [VECTOR_W-1:0] in_data,
+  output logic                out_valid,
+  output logic [GROUP_W-1:0]  out_group,
+  output logic [VECTOR_W-1:0] out_data
 );
 
-  import epie_pkg::*;
-
   localparam int DEPTH = FFT_LATENCY;
+  localparam int P = FFT_POINTS;
+  localparam int LP = $clog2(FFT_POINTS);
 
-  // Stage at which each step reads its newer operand. A butterfly of
-  // stride D at stage k reads stages k and k+D and writes k+1 and k+D+1.
-  // The last inverse butterfly writes stage 32, so these taps fit
-  // FFT_LATENCY = 32 and no other value.
-  localparam int FWD_BF8 = 2;
-  localparam int FWD_BF4 = 11;
-  localparam int TW64 = 16;
-  localparam int FWD_BF2 = 18;
-  localparam int FWD_BF1 = 23;
-  localparam int FWD_TW16 = 25;
-  localparam int FWD_CROSS = 27;
-  localparam int INV_CROSS = 7;
-  localparam int INV_TW16 = 9;
-  localparam int INV_BF1 = 11;
-  localparam int INV_BF2 = 13;
-  localparam int INV_BF4 = 18;
-  localparam int INV_BF8 = 23;
+  // Schedule. Step s of the forward transform has stride 2^(5-s), step s of
+  // the inverse stride 2^s. A step at tap k reads its newer operand in stage
+  // k and its older one in stage k+D (D = stride/P, 0 across lanes) and
+  // writes stages k+1 and k+D+1, so the next step can read from k+D+1 on.
+  function automatic int span(input int stride);
+    return (stride >= P) ? stride / P + 1 : 1;
+  endfunction
+
+  function automatic int tw64_tap();
+    return 2 + span(32) + span(16);
+  endfunction
+
+  function automatic int fwd_tap(input int s);
+    case (s)
+      0: return 2;
+      1: return 2 + span(32);
+      2: return tw64_tap() + 2;
+      3: return tw64_tap() + 2 + span(8);
+      4: return tw64_tap() + 2 + span(8) + span(4) + 2;
+      default: return tw64_tap() + 2 + span(8) + span(4) + 2 + span(2);
+    endcase
+  endfunction
+
+  function automatic int fwd_tw16_tap();
+    return tw64_tap() + 2 + span(8) + span(4);
+  endfunction
+
+  function automatic int inv_tap(input int s);
+    int first;
+    first = tw64_tap() - span(8) - span(4) - 2 - span(2) - span(1);
+    case (s)
+      0: return first;
+      1: return first + span(1);
+      2: return first + span(1) + span(2) + 2;
+      3: return first + span(1) + span(2) + 2 + span(4);
+      4: return tw64_tap() + 2;
+      default: return tw64_tap() + 2 + span(16);
+    endcase
+  endfunction
+
+  function automatic int inv_tw16_tap();
+    return inv_tap(1) + span(2);
+  endfunction
+
+  localparam int TW64 = tw64_tap();
+  localparam int FWD_TW16 = fwd_tw16_tap();
+  localparam int INV_TW16 = inv_tw16_tap();
+
+  if (inv_tap(0) < 2 || fwd_tap(5) + span(1) > DEPTH || inv_tap(5) + span(32) != DEPTH) begin : g_bad_schedule
+    $error("fft_engine: taps do not fit FFT_LATENCY");
+  end
 
   // Arithmetic helpers
   // Halvings round half to even: add one to the floor when the dropped bit
@@ -116,10 +156,77 @@ module fft_engine (
     return shifted;
   endfunction
 
+  // Twiddles as {3 wi, wi, 3 wr, wr}, with (wr, wi) = round(16384 cos) and
+  // round(-16384 sin) of the angle 2 pi k/64, conjugated for the inverse
+  function automatic int cos_quarter(input int k);
+    case (k)
+      0: return 16384;
+      1: return 16305;
+      2: return 16069;
+      3: return 15679;
+      4: return 15137;
+      5: return 14449;
+      6: return 13623;
+      7: return 12665;
+      8: return 11585;
+      9: return 10394;
+      10: return 9102;
+      11: return 7723;
+      12: return 6270;
+      13: return 4756;
+      14: return 3196;
+      15: return 1606;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int cos64(input int k);
+    int r;
+    r = k % 64;
+    if (r <= 16) return cos_quarter(r);
+    if (r <= 32) return -cos_quarter(32 - r);
+    if (r <= 48) return -cos_quarter(r - 32);
+    return cos_quarter(64 - r);
+  endfunction
+
+  function automatic logic [65:0] twiddle_word(input int k, input logic inverse);
+    int wr;
+    int wi;
+    wr = cos64(k);
+    wi = cos64(k + 48);
+    if (!inverse) begin
+      wi = -wi;
+    end
+    return {17'(3 * wi), 16'(wi), 17'(3 * wr), 16'(wr)};
+  endfunction
+
+  // Twiddle exponent of position p in a block of 4^level points: the
+  // quarter q and the offset n in the quarter give k = bitrev2(q) n 64/L
+  function automatic int twiddle_k(input int p, input int length);
+    int q;
+    int n;
+    q = (p % length) / (length / 4);
+    n = p % (length / 4);
+    return (2 * (q % 2) + q / 2) * n * (64 / length);
+  endfunction
+
+  function automatic logic [65:0] twiddle_of(input int lane, input logic [GROUP_W-1:0] group,
+                                             input int length, input logic inverse);
+    return twiddle_word(twiddle_k(P * int'(group) + lane, length), inverse);
+  endfunction
+
+  // Bit b of the position of lane l in a group
+  function automatic logic position_bit(input int lane, input int b, input logic [GROUP_W-1:0] group);
+    if (b < LP) begin
+      return 1'((lane >> b) & 1);
+    end
+    return group[b - LP];
+  endfunction
+
   // Tags
-  logic [DEPTH:1]    tag_valid;
-  logic [DEPTH:1]    tag_inverse;
-  logic [3:0]        tag_group [1:DEPTH];
+  logic [DEPTH:1]     tag_valid;
+  logic [DEPTH:1]     tag_inverse;
+  logic [GROUP_W-1:0] tag_group [1:DEPTH];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,154 +244,106 @@ module fft_engine (
     end
   end
 
-  // Controls of every tap, decoded from the tags one stage ahead. Each lane
-  // registers its own copy, so no select fans out over more than one lane.
-  typedef struct packed {
-    logic             fwd_bf8;
-    logic             fwd_bf8_swap;
-    logic             fwd_bf4;
-    logic             fwd_bf4_rotate;
-    logic             fwd_bf2;
-    logic             fwd_bf2_swap;
-    logic             fwd_bf1;
-    logic             fwd_bf1_rotate;
-    logic             fwd_tw16;
-    logic             fwd_cross1;
-    logic             fwd_cross2;
-    logic             inv_cross1;
-    logic             inv_cross2;
-    logic             inv_tw16;
-    logic             inv_bf1;
-    logic             inv_bf1_swap;
-    logic             inv_bf2;
-    logic             inv_bf2_rotate;
-    logic             inv_bf4;
-    logic             inv_bf4_swap;
-    logic             inv_bf8;
-    logic             inv_bf8_rotate;
-    logic [1:0]       fwd_quarter;
-    logic [1:0]       inv_quarter;
-    logic             halve;
-    logic [3:0]       amount;
-    logic [14:0]      mask;
-  } lane_control_t;
+  // Twiddles by lane position, looked up a stage ahead. The L=64 ones are
+  // shared by both directions and by the lanes of both transforms.
+  logic [65:0] twiddle64 [P];
+  logic [65:0] twiddle16_fwd [P];
+  logic [65:0] twiddle16_inv [P];
 
-  function automatic logic forward_at(input int k, input int bit_index);
-    return tag_valid[k-1] & ~tag_inverse[k-1] & tag_group[k-1][bit_index];
-  endfunction
-
-  function automatic logic inverse_at(input int k, input int bit_index);
-    return tag_valid[k-1] & tag_inverse[k-1] & tag_group[k-1][bit_index];
-  endfunction
-
-  lane_control_t control_next;
-
-  always_comb begin
-    control_next.fwd_bf8 = forward_at(FWD_BF8, 3);
-    control_next.fwd_bf8_swap = tag_group[FWD_BF8-1][2];
-    control_next.fwd_bf4 = forward_at(FWD_BF4, 2);
-    control_next.fwd_bf4_rotate = tag_group[FWD_BF4-1][3];
-    control_next.fwd_bf2 = forward_at(FWD_BF2, 1);
-    control_next.fwd_bf2_swap = tag_group[FWD_BF2-1][0];
-    control_next.fwd_bf1 = forward_at(FWD_BF1, 0);
-    control_next.fwd_bf1_rotate = tag_group[FWD_BF1-1][1];
-    control_next.fwd_tw16 = ~tag_inverse[FWD_TW16];
-    control_next.fwd_cross1 = ~tag_inverse[FWD_CROSS-1];
-    control_next.fwd_cross2 = ~tag_inverse[FWD_CROSS];
-    control_next.inv_cross1 = tag_inverse[INV_CROSS-1];
-    control_next.inv_cross2 = tag_inverse[INV_CROSS];
-    control_next.inv_tw16 = tag_inverse[INV_TW16];
-    control_next.inv_bf1 = inverse_at(INV_BF1, 0);
-    control_next.inv_bf1_swap = tag_group[INV_BF1-1][1];
-    control_next.inv_bf2 = inverse_at(INV_BF2, 1);
-    control_next.inv_bf2_rotate = tag_group[INV_BF2-1][0];
-    control_next.inv_bf4 = inverse_at(INV_BF4, 2);
-    control_next.inv_bf4_swap = tag_group[INV_BF4-1][3];
-    control_next.inv_bf8 = inverse_at(INV_BF8, 3);
-    control_next.inv_bf8_rotate = tag_group[INV_BF8-1][2];
-    control_next.fwd_quarter = tag_group[FWD_TW16-1][1:0];
-    control_next.inv_quarter = tag_group[INV_TW16-1][1:0];
-    control_next.halve = in_shift < 0;
-    control_next.amount = in_shift[3:0];
-    control_next.mask = ~(15'h7fff >> in_shift[3:0]);
-  end
-
-  // L=64 twiddles as {3w, w} of each part, looked up a stage ahead and
-  // shared by the lanes of A and B
-  logic [65:0] twiddle64 [4];
-
-  for (genvar l = 0; l < 4; l++) begin : g_rom
-    logic [65:0] word64;
-
-    fft_rom64 u_rom64 (
-      .lane    (2'(l)),
-      .inverse (tag_inverse[TW64-1]),
-      .group   (tag_group[TW64-1]),
-      .twiddle (word64)
-    );
-
-    always_ff @(posedge clk) begin
-      twiddle64[l] <= word64;
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < P; l++) begin
+      twiddle64[l] <= twiddle_of(l, tag_group[TW64-1], 64, tag_inverse[TW64-1]);
+      twiddle16_fwd[l] <= twiddle_of(l, tag_group[FWD_TW16-1], 16, 1'b0);
+      twiddle16_inv[l] <= twiddle_of(l, tag_group[INV_TW16-1], 16, 1'b1);
     end
   end
 
   // Shift registers of all lanes
   logic [31:0] stage [LANES][1:DEPTH];
-  logic [31:0] cross_fwd1 [LANES];
-  logic [31:0] cross_fwd2 [LANES];
-  logic [31:0] cross_inv1 [LANES];
-  logic [31:0] cross_inv2 [LANES];
-
-  // L=4 stage across the four lanes of a transform
-  for (genvar t = 0; t < 2; t++) begin : g_cross
-    localparam int B = 4 * t;
-
-    logic [63:0] fwd_turned;
-    logic [63:0] inv_turned;
-
-    // The last quarter is turned inside the second butterfly
-    assign fwd_turned = butterfly(stage[B+2][FWD_CROSS+1], swapped(stage[B+3][FWD_CROSS+1]), 1'b1, 1'b0);
-    assign inv_turned = butterfly(stage[B+1][INV_CROSS+1], swapped(stage[B+3][INV_CROSS+1]), 1'b0, 1'b1);
-
-    // Forward
-    assign cross_fwd1[B] = bf_sum(stage[B][FWD_CROSS], stage[B+2][FWD_CROSS]);
-    assign cross_fwd1[B+1] = bf_sum(stage[B+1][FWD_CROSS], stage[B+3][FWD_CROSS]);
-    assign cross_fwd1[B+2] = bf_diff(stage[B][FWD_CROSS], stage[B+2][FWD_CROSS]);
-    assign cross_fwd1[B+3] = bf_diff(stage[B+1][FWD_CROSS], stage[B+3][FWD_CROSS]);
-    assign cross_fwd2[B] = bf_sum(stage[B][FWD_CROSS+1], stage[B+1][FWD_CROSS+1]);
-    assign cross_fwd2[B+1] = bf_diff(stage[B][FWD_CROSS+1], stage[B+1][FWD_CROSS+1]);
-    assign cross_fwd2[B+2] = fwd_turned[31:0];
-    assign cross_fwd2[B+3] = fwd_turned[63:32];
-
-    // Inverse
-    assign cross_inv1[B] = bf_sum(stage[B][INV_CROSS], stage[B+1][INV_CROSS]);
-    assign cross_inv1[B+1] = bf_diff(stage[B][INV_CROSS], stage[B+1][INV_CROSS]);
-    assign cross_inv1[B+2] = bf_sum(stage[B+2][INV_CROSS], stage[B+3][INV_CROSS]);
-    assign cross_inv1[B+3] = bf_diff(stage[B+2][INV_CROSS], stage[B+3][INV_CROSS]);
-    assign cross_inv2[B] = bf_sum(stage[B][INV_CROSS+1], stage[B+2][INV_CROSS+1]);
-    assign cross_inv2[B+1] = inv_turned[31:0];
-    assign cross_inv2[B+2] = bf_diff(stage[B][INV_CROSS+1], stage[B+2][INV_CROSS+1]);
-    assign cross_inv2[B+3] = inv_turned[63:32];
-  end
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
-    localparam int L = n % 4;
+    localparam int L = n % P;
 
-    lane_control_t control;
-    logic [31:0] next [2:DEPTH];
+    // Controls of every tap, decoded from the tags one stage ahead. Each
+    // lane registers its own copy, so no select fans out over more than one
+    // lane. For every step: fire, and the swap (even steps) or trade (odd
+    // steps) flag.
+    logic [5:0]  fwd_fire;
+    logic [5:0]  fwd_flag;
+    logic [5:0]  inv_fire;
+    logic [5:0]  inv_flag;
+    logic        fwd_tw16;
+    logic        inv_tw16;
+    logic        halve;
+    logic [3:0]  amount;
+    logic [14:0] mask;
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < 6; s++) begin
+        if ((1 << (5 - s)) >= P) begin
+          fwd_fire[s] <= tag_valid[fwd_tap(s)-1] & ~tag_inverse[fwd_tap(s)-1]
+                       & position_bit(L, 5 - s, tag_group[fwd_tap(s)-1]);
+        end else begin
+          fwd_fire[s] <= ~tag_inverse[fwd_tap(s)-1];
+        end
+        if ((1 << s) >= P) begin
+          inv_fire[s] <= tag_valid[inv_tap(s)-1] & tag_inverse[inv_tap(s)-1]
+                       & position_bit(L, s, tag_group[inv_tap(s)-1]);
+        end else begin
+          inv_fire[s] <= tag_inverse[inv_tap(s)-1];
+        end
+        fwd_flag[s] <= position_bit(L, (s % 2 == 0) ? 4 - s : 6 - s, tag_group[fwd_tap(s)-1]);
+        inv_flag[s] <= position_bit(L, (s % 2 == 0) ? s + 1 : s - 1, tag_group[inv_tap(s)-1]);
+      end
+      fwd_tw16 <= ~tag_inverse[FWD_TW16];
+      inv_tw16 <= tag_inverse[INV_TW16];
+      halve <= in_shift < 0;
+      amount <= in_shift[3:0];
+      mask <= ~(15'h7fff >> in_shift[3:0]);
+    end
+
+    // Butterfly outputs of every step, {difference, sum} in this lane's
+    // order: for a step across lanes, the lane with the step's bit clear
+    // keeps the sum and its partner the difference.
+    logic [63:0] fwd_out [6];
+    logic [63:0] inv_out [6];
+
+    for (genvar s = 0; s < 6; s++) begin : g_step
+      localparam int FB = 5 - s;
+      localparam int IB = s;
+      localparam int FK = fwd_tap(s);
+      localparam int IK = inv_tap(s);
+
+      if ((1 << FB) >= P) begin : g_fwd_shift
+        localparam int D = (1 << FB) / P;
+        assign fwd_out[s] = butterfly(stage[n][FK+D], stage[n][FK], (s % 2 == 1) & fwd_flag[s], 1'b0);
+      end else begin : g_fwd_cross
+        localparam int M = n ^ (1 << FB);
+        if ((n & (1 << FB)) == 0) begin : g_low
+          assign fwd_out[s] = butterfly(stage[n][FK], stage[M][FK], (s % 2 == 1) & fwd_flag[s], 1'b0);
+        end else begin : g_high
+          assign fwd_out[s] = butterfly(stage[M][FK], stage[n][FK], (s % 2 == 1) & fwd_flag[s], 1'b0);
+        end
+      end
+
+      if ((1 << IB) >= P) begin : g_inv_shift
+        localparam int D = (1 << IB) / P;
+        assign inv_out[s] = butterfly(stage[n][IK+D], stage[n][IK], 1'b0, (s % 2 == 1) & inv_flag[s]);
+      end else begin : g_inv_cross
+        localparam int M = n ^ (1 << IB);
+        if ((n & (1 << IB)) == 0) begin : g_low
+          assign inv_out[s] = butterfly(stage[n][IK], stage[M][IK], 1'b0, (s % 2 == 1) & inv_flag[s]);
+        end else begin : g_high
+          assign inv_out[s] = butterfly(stage[M][IK], stage[n][IK], 1'b0, (s % 2 == 1) & inv_flag[s]);
+        end
+      end
+    end
+
+    // Twiddle multipliers: L=64 shared, L=16 one a direction
     logic [31:0] product64;
     logic [31:0] product16_fwd;
     logic [31:0] product16_inv;
-    logic [63:0] fwd_bf8_out;
-    logic [63:0] fwd_bf4_out;
-    logic [63:0] fwd_bf2_out;
-    logic [63:0] fwd_bf1_out;
-    logic [63:0] inv_bf1_out;
-    logic [63:0] inv_bf2_out;
-    logic [63:0] inv_bf4_out;
-    logic [63:0] inv_bf8_out;
 
-    // Shared L=64 twiddle
     fft_twiddle u_twiddle64 (
       .clk     (clk),
       .sample  (stage[n][TW64]),
@@ -292,120 +351,67 @@ module fft_engine (
       .product (product64)
     );
 
-    // L=16 twiddles, none on lane 0
-    if (L != 0) begin : g_tw16
-      fft_twiddle16 #(
-        .LANE    (L),
-        .INVERSE (1'b0)
-      ) u_twiddle16_fwd (
-        .clk           (clk),
-        .quarter_early (control.fwd_quarter),
-        .sample_early  (stage[n][FWD_TW16]),
-        .sample        (stage[n][FWD_TW16+1]),
-        .product       (product16_fwd)
-      );
+    fft_twiddle u_twiddle16_fwd (
+      .clk     (clk),
+      .sample  (stage[n][FWD_TW16]),
+      .twiddle (twiddle16_fwd[L]),
+      .product (product16_fwd)
+    );
 
-      fft_twiddle16 #(
-        .LANE    (L),
-        .INVERSE (1'b1)
-      ) u_twiddle16_inv (
-        .clk           (clk),
-        .quarter_early (control.inv_quarter),
-        .sample_early  (stage[n][INV_TW16]),
-        .sample        (stage[n][INV_TW16+1]),
-        .product       (product16_inv)
-      );
-    end else begin : g_no_tw16
-      assign product16_fwd = stage[n][FWD_TW16+1];
-      assign product16_inv = stage[n][INV_TW16+1];
-    end
+    fft_twiddle u_twiddle16_inv (
+      .clk     (clk),
+      .sample  (stage[n][INV_TW16]),
+      .twiddle (twiddle16_inv[L]),
+      .product (product16_inv)
+    );
 
-    // Butterflies, the last quarter turned by -j (forward) or +j (inverse).
-    // The butterfly ahead of a turning one swaps the parts of the differences
-    // that will be turned.
-    assign fwd_bf8_out = butterfly(stage[n][FWD_BF8+8], stage[n][FWD_BF8], 1'b0, 1'b0);
-    assign fwd_bf4_out = butterfly(stage[n][FWD_BF4+4], stage[n][FWD_BF4], control.fwd_bf4_rotate, 1'b0);
-    assign fwd_bf2_out = butterfly(stage[n][FWD_BF2+2], stage[n][FWD_BF2], 1'b0, 1'b0);
-    assign fwd_bf1_out = butterfly(stage[n][FWD_BF1+1], stage[n][FWD_BF1], control.fwd_bf1_rotate, 1'b0);
-    assign inv_bf1_out = butterfly(stage[n][INV_BF1+1], stage[n][INV_BF1], 1'b0, 1'b0);
-    assign inv_bf2_out = butterfly(stage[n][INV_BF2+2], stage[n][INV_BF2], 1'b0, control.inv_bf2_rotate);
-    assign inv_bf4_out = butterfly(stage[n][INV_BF4+4], stage[n][INV_BF4], 1'b0, 1'b0);
-    assign inv_bf8_out = butterfly(stage[n][INV_BF8+8], stage[n][INV_BF8], 1'b0, control.inv_bf8_rotate);
+    logic [31:0] next [2:DEPTH];
 
     always_comb begin
       for (int k = 3; k <= DEPTH; k++) begin
         next[k] = stage[n][k-1];
       end
-      next[2] = {normalize(stage[n][1][31:16], control.halve, control.amount, control.mask),
-                 normalize(stage[n][1][15:0], control.halve, control.amount, control.mask)};
+      next[2] = {normalize(stage[n][1][31:16], halve, amount, mask),
+                 normalize(stage[n][1][15:0], halve, amount, mask)};
 
-      // Forward L=64
-      if (control.fwd_bf8) begin
-        next[FWD_BF8+1] = control.fwd_bf8_swap ? swapped(fwd_bf8_out[63:32]) : fwd_bf8_out[63:32];
-        next[FWD_BF8+9] = fwd_bf8_out[31:0];
-      end
-      if (control.fwd_bf4) begin
-        next[FWD_BF4+1] = fwd_bf4_out[63:32];
-        next[FWD_BF4+5] = fwd_bf4_out[31:0];
-      end
-
-      // Inverse L=4 and L=16
-      if (control.inv_cross1) begin
-        next[INV_CROSS+1] = cross_inv1[n];
-      end
-      if (control.inv_cross2) begin
-        next[INV_CROSS+2] = cross_inv2[n];
-      end
-      if (control.inv_tw16) begin
-        next[INV_TW16+2] = product16_inv;
-      end
-      if (control.inv_bf1) begin
-        next[INV_BF1+1] = control.inv_bf1_swap ? swapped(inv_bf1_out[63:32]) : inv_bf1_out[63:32];
-        next[INV_BF1+2] = inv_bf1_out[31:0];
-      end
-      if (control.inv_bf2) begin
-        next[INV_BF2+1] = inv_bf2_out[63:32];
-        next[INV_BF2+3] = inv_bf2_out[31:0];
+      // Steps of both directions. No two write one stage in a cycle: the
+      // element that moves into a stage has one direction, and the steps
+      // of a direction follow each other.
+      for (int s = 0; s < 6; s++) begin
+        if (fwd_fire[s]) begin
+          if ((1 << (5 - s)) >= P) begin
+            next[fwd_tap(s) + 1] = (s % 2 == 0 && fwd_flag[s]) ? swapped(fwd_out[s][63:32]) : fwd_out[s][63:32];
+            next[fwd_tap(s) + (1 << (5 - s)) / P + 1] = fwd_out[s][31:0];
+          end else if ((n & (1 << (5 - s))) == 0) begin
+            next[fwd_tap(s) + 1] = fwd_out[s][31:0];
+          end else begin
+            next[fwd_tap(s) + 1] = (s % 2 == 0 && fwd_flag[s]) ? swapped(fwd_out[s][63:32]) : fwd_out[s][63:32];
+          end
+        end
+        if (inv_fire[s]) begin
+          if ((1 << s) >= P) begin
+            next[inv_tap(s) + 1] = (s % 2 == 0 && inv_flag[s]) ? swapped(inv_out[s][63:32]) : inv_out[s][63:32];
+            next[inv_tap(s) + (1 << s) / P + 1] = inv_out[s][31:0];
+          end else if ((n & (1 << s)) == 0) begin
+            next[inv_tap(s) + 1] = inv_out[s][31:0];
+          end else begin
+            next[inv_tap(s) + 1] = (s % 2 == 0 && inv_flag[s]) ? swapped(inv_out[s][63:32]) : inv_out[s][63:32];
+          end
+        end
       end
 
-      // Shared L=64 twiddle
+      // Twiddles. Stage TW64+1 lives inside the shared multiplier; the
+      // stage after an L=16 multiplier carries the other direction past it.
       next[TW64+2] = product64;
-
-      // Forward L=16
-      if (control.fwd_bf2) begin
-        next[FWD_BF2+1] = control.fwd_bf2_swap ? swapped(fwd_bf2_out[63:32]) : fwd_bf2_out[63:32];
-        next[FWD_BF2+3] = fwd_bf2_out[31:0];
-      end
-      if (control.fwd_bf1) begin
-        next[FWD_BF1+1] = fwd_bf1_out[63:32];
-        next[FWD_BF1+2] = fwd_bf1_out[31:0];
-      end
-
-      // Inverse L=64
-      if (control.inv_bf4) begin
-        next[INV_BF4+1] = control.inv_bf4_swap ? swapped(inv_bf4_out[63:32]) : inv_bf4_out[63:32];
-        next[INV_BF4+5] = inv_bf4_out[31:0];
-      end
-      if (control.inv_bf8) begin
-        next[INV_BF8+1] = inv_bf8_out[63:32];
-        next[INV_BF8+9] = inv_bf8_out[31:0];
-      end
-
-      // Forward L=16 twiddle and L=4
-      if (control.fwd_tw16) begin
+      if (fwd_tw16) begin
         next[FWD_TW16+2] = product16_fwd;
       end
-      if (control.fwd_cross1) begin
-        next[FWD_CROSS+1] = cross_fwd1[n];
-      end
-      if (control.fwd_cross2) begin
-        next[FWD_CROSS+2] = cross_fwd2[n];
+      if (inv_tw16) begin
+        next[INV_TW16+2] = product16_inv;
       end
     end
 
-    // Stage 17 lives inside the L=64 multiplier
     always_ff @(posedge clk) begin
-      control <= control_next;
       stage[n][1] <= in_data[32*n +: 32];
       for (int k = 2; k <= DEPTH; k++) begin
         if (k != TW64 + 1) begin
