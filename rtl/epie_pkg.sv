@@ -17,6 +17,50 @@ package epie_pkg;
   localparam int FFT_GROUPS = 64 / FFT_POINTS;
   localparam int GROUP_W = $clog2(FFT_GROUPS);
 
+  // Frame buffer steps. A pass step covers two lines (rows 2a, 2a+1 in a
+  // row pass, columns 2j, 2j+1 in a column pass) at FFT_POINTS positions,
+  // group g, which is BLOCKS_PER_STEP 2x2 blocks. Lane n holds line
+  // n / FFT_POINTS at position FFT_POINTS*g + n % FFT_POINTS. Row steps go
+  // in vector index order, so step i of a row pass is patch vector i;
+  // column steps take the pairs j = 0, 2, .., 30, 1, 3, .., 31.
+  localparam int BLOCKS_PER_STEP = FFT_POINTS / 2;
+
+  function automatic logic [4:0] step_line(input logic column, input logic [INDEX_W-1:0] index);
+    logic [4:0] pair;
+    pair = index[INDEX_W-1:GROUP_W];
+    return column ? {pair[3:0], pair[4]} : pair;
+  endfunction
+
+  function automatic logic [GROUP_W-1:0] step_group(input logic [INDEX_W-1:0] index);
+    return index[GROUP_W-1:0];
+  endfunction
+
+  // Block u of a step: block (i, j) is in macro 2*(j % 2) + (i % 2) at
+  // address 16*(i / 2) + j / 2
+  function automatic logic [1:0] block_bank(input logic column, input logic [4:0] line,
+                                            input logic [GROUP_W-1:0] group, input int u);
+    logic [4:0] other;
+    other = 5'(BLOCKS_PER_STEP * int'(group) + u);
+    return column ? {line[0], other[0]} : {other[0], line[0]};
+  endfunction
+
+  function automatic logic [7:0] block_address(input logic column, input logic [4:0] line,
+                                               input logic [GROUP_W-1:0] group, input int u);
+    logic [4:0] other;
+    other = 5'(BLOCKS_PER_STEP * int'(group) + u);
+    return column ? {other[4:1], line[4:1]} : {line[4:1], other[4:1]};
+  endfunction
+
+  // Block and sample (0,0) (0,1) (1,0) (1,1) of lane n in a step
+  function automatic int lane_block(input int n);
+    return (n % FFT_POINTS) / 2;
+  endfunction
+
+  function automatic int lane_sample(input logic column, input int n);
+    return column ? 2 * ((n % FFT_POINTS) % 2) + n / FFT_POINTS
+                  : 2 * (n / FFT_POINTS) + (n % FFT_POINTS) % 2;
+  endfunction
+
   // Tile command codes
   localparam logic [2:0] OP_IDLE = 3'd0;
   localparam logic [2:0] OP_GATHER = 3'd1;

@@ -1,16 +1,16 @@
-// Modulus replacement of eight samples a cycle, one CORDIC lane each
-module mod_replace (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               in_valid,
-  input  logic [255:0]       in_spectrum,
-  input  logic [127:0]       in_amplitude,
-  input  logic signed [4:0]  in_scale,
-  output logic               out_valid,
-  output logic [255:0]       out_spectrum
-);
-
+// Modulus replacement of LANES samples a cycle, one CORDIC lane each
+module mod_replace
   import epie_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                in_valid,
+  input  logic [VECTOR_W-1:0] in_spectrum,
+  input  logic [16*LANES-1:0] in_amplitude,
+  input  logic signed [4:0]   in_scale,
+  output logic                out_valid,
+  output logic [VECTOR_W-1:0] out_spectrum
+);
 
   // Every lane takes 16 cycles, which is MODREP_LATENCY
   logic [MODREP_LATENCY:1] valid;

@@ -16,7 +16,7 @@ module spectral
   input  logic                         amp_last,
   input  logic [63:0]                  amp_data,
   input  logic                         ew_valid,
-  input  logic [8:0]                   ew_index,
+  input  logic [INDEX_W-1:0]           ew_index,
   input  logic                         ew_xbuf,
   input  logic [VECTOR_W-1:0]          ew_data,
   input  logic                         cfg_run,
@@ -26,7 +26,7 @@ module spectral
   input  logic                         cfg_cmd_rbuf,
   input  logic                         cfg_amp_drop,
   output logic                         df_valid,
-  output logic [8:0]                   df_index,
+  output logic [INDEX_W-1:0]           df_index,
   output logic [VECTOR_W-1:0]          df_data,
   output logic [1:0]                   df_amp_frames,
   output logic                         df_amp_error
@@ -35,10 +35,10 @@ module spectral
   // Schedule of a pass. A command at the cfg pins in cycle k is in the
   // command register in k+1. Step i reads its buffer word in
   // k+1+READ_DELAY+i, enters the FFT three cycles later and leaves it in
-  // T = k+46+i. In I2 the aligned value is registered at the end of T and
-  // the difference at the end of T+1, so vector i is at the df pins in
-  // k+SPECTRAL_I2_LATENCY+i. The last vector leaves the FFT engine in k+557,
-  // two cycles before it is at the pins in k+559.
+  // T = k+FFT_LATENCY+14+i. In I2 the aligned value is registered at the
+  // end of T and the difference at the end of T+1, so vector i is at the df
+  // pins in k+SPECTRAL_I2_LATENCY+i. The last vector leaves the FFT engine
+  // two cycles before it is at the pins.
   localparam int READ_DELAY = SPECTRAL_I2_LATENCY - FFT_LATENCY - 6;
   localparam int OUTPUT_DELAY = READ_DELAY + FFT_LATENCY + 2;
   localparam int AMP_READ_DELAY = READ_DELAY + FFT_LATENCY;
@@ -57,7 +57,7 @@ module spectral
   logic                cmd_rbuf;
   logic                amp_drop;
   logic                ew_valid_q;
-  logic [8:0]          ew_index_q;
+  logic [INDEX_W-1:0]  ew_index_q;
   logic                ew_xbuf_q;
   logic [VECTOR_W-1:0] ew_data_q;
 
@@ -98,31 +98,31 @@ module spectral
   logic                rd_valid;
   logic [4:0]          rd_buffer;
   logic                rd_column;
-  logic                rd_half;
-  logic [7:0]          rd_address;
+  logic [4:0]          rd_line;
+  logic [GROUP_W-1:0]  rd_group;
   logic                fft_in_valid;
-  logic [3:0]          fft_in_group;
+  logic [GROUP_W-1:0]  fft_in_group;
   logic                fft_in_inverse;
   logic signed [4:0]   fft_in_shift;
   logic                xd_valid;
   logic                xd_xbuf;
-  logic                xd_half;
-  logic [7:0]          xd_address;
+  logic [4:0]          xd_line;
+  logic [GROUP_W-1:0]  xd_group;
   logic                wr_valid;
   logic                wr_rbuf;
   logic                wr_column;
-  logic                wr_half;
-  logic [7:0]          wr_address;
+  logic [4:0]          wr_line;
+  logic [GROUP_W-1:0]  wr_group;
   logic                wr_first;
   logic                sw_valid;
-  logic                sw_half;
-  logic [7:0]          sw_address;
+  logic [4:0]          sw_line;
+  logic [GROUP_W-1:0]  sw_group;
   logic                diff_valid;
-  logic [8:0]          diff_index;
+  logic [INDEX_W-1:0]  diff_index;
   logic [5:0]          diff_scale;
   logic                diff_bad;
   logic                fft_out_valid;
-  logic [3:0]          fft_out_group;
+  logic [GROUP_W-1:0]  fft_out_group;
   logic [VECTOR_W-1:0] fft_out_data;
   logic                modrep_out_valid;
   logic [VECTOR_W-1:0] modrep_out_data;
@@ -147,25 +147,25 @@ module spectral
     .rd_valid         (rd_valid),
     .rd_buffer        (rd_buffer),
     .rd_column        (rd_column),
-    .rd_half          (rd_half),
-    .rd_address       (rd_address),
+    .rd_line          (rd_line),
+    .rd_group       (rd_group),
     .fft_valid        (fft_in_valid),
     .fft_group        (fft_in_group),
     .fft_inverse      (fft_in_inverse),
     .fft_shift        (fft_in_shift),
     .xd_valid         (xd_valid),
     .xd_xbuf          (xd_xbuf),
-    .xd_half          (xd_half),
-    .xd_address       (xd_address),
+    .xd_line          (xd_line),
+    .xd_group       (xd_group),
     .wr_valid         (wr_valid),
     .wr_rbuf          (wr_rbuf),
     .wr_column        (wr_column),
-    .wr_half          (wr_half),
-    .wr_address       (wr_address),
+    .wr_line          (wr_line),
+    .wr_group       (wr_group),
     .wr_first         (wr_first),
     .sw_valid         (sw_valid),
-    .sw_half          (sw_half),
-    .sw_address       (sw_address),
+    .sw_line          (sw_line),
+    .sw_group       (sw_group),
     .diff_valid       (diff_valid),
     .diff_index       (diff_index),
     .diff_scale       (diff_scale),
@@ -190,22 +190,22 @@ module spectral
     .rd_valid   (rd_valid),
     .rd_buffer  (rd_buffer),
     .rd_column  (rd_column),
-    .rd_half    (rd_half),
-    .rd_address (rd_address),
+    .rd_line    (rd_line),
+    .rd_group (rd_group),
     .xd_valid   (xd_valid),
     .xd_xbuf    (xd_xbuf),
-    .xd_half    (xd_half),
-    .xd_address (xd_address),
+    .xd_line    (xd_line),
+    .xd_group (xd_group),
     .wr_valid   (wr_valid),
     .wr_rbuf    (wr_rbuf),
     .wr_column  (wr_column),
-    .wr_half    (wr_half),
-    .wr_address (wr_address),
+    .wr_line    (wr_line),
+    .wr_group (wr_group),
     .wr_first   (wr_first),
     .wr_data    (fft_out_data),
     .sw_valid   (sw_valid),
-    .sw_half    (sw_half),
-    .sw_address (sw_address),
+    .sw_line    (sw_line),
+    .sw_group (sw_group),
     .sw_data    (modrep_out_data),
     .fft_data   (fft_in_data),
     .x_data     (x_data),
@@ -217,7 +217,7 @@ module spectral
 
   // Amplitude store
   logic                modrep_in_valid;
-  logic [127:0]        modrep_amplitude;
+  logic [16*LANES-1:0] modrep_amplitude;
   logic signed [4:0]   modrep_scale;
 
   spectral_amp_store #(

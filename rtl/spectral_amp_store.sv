@@ -1,10 +1,12 @@
 // Amplitude store: two frame slots in four macros. Beats are paired into
 // words of eight amplitudes, and a frame takes a slot at its first beat and
-// ends at amp_last. An F2 pass claims the oldest complete frame, reads one
-// word from every macro each cycle for the modulus replacement, and frees
-// the slot after its last read. Because those reads use all four macros,
-// input beats wait (amp_ready low) from the F2 command to its last read.
-module spectral_amp_store #(
+// ends at amp_last. An F2 pass claims the oldest complete frame, reads the
+// words of FFT_POINTS rows each cycle for the modulus replacement, and frees
+// the slot after its last read. Input beats wait (amp_ready low) from the
+// F2 command to its last read.
+module spectral_amp_store
+  import epie_pkg::*;
+#(
   parameter int READ_DELAY = 42
 ) (
   input  logic                clk,
@@ -20,7 +22,7 @@ module spectral_amp_store #(
   output logic signed [4:0]   claim_scale,
   output logic                claim_bad,
   output logic                modrep_valid,
-  output logic [127:0]        modrep_amplitude,
+  output logic [16*LANES-1:0] modrep_amplitude,
   output logic signed [4:0]   modrep_scale,
   output logic [1:0]          frames,
   output logic                error
@@ -141,7 +143,7 @@ module spectral_amp_store #(
   // Reads for F2, READ_DELAY cycles after the command
   logic              read_waiting;
   logic              read_active;
-  logic [8:0]        read_index;
+  logic [INDEX_W-1:0] read_index;
   logic [5:0]        read_context;
   logic              read_slot;
   logic              read_end;
@@ -162,7 +164,7 @@ module spectral_amp_store #(
 
   assign busy = read_waiting | read_active;
   assign read_slot = read_context[5];
-  assign read_end = read_active & (read_index == 9'd511);
+  assign read_end = read_active & (read_index == INDEX_W'(VECTORS_PER_FRAME - 1));
 
   // Slot state
   logic [1:0] full_next;
@@ -229,17 +231,36 @@ module spectral_amp_store #(
   logic [127:0] write_data;
   logic [7:0]   read_address;
   logic [127:0] bank_data [4];
+  logic [3:0]   read_bank;
+
+  // An F2 step of column pair j and group g holds rows FFT_POINTS*g + l
+  // (l < FFT_POINTS) of columns 2j and 2j+1: row q is in macro q % 4, all
+  // at one address, and the columns are amplitudes 2*(j % 4) and the next
+  // of word j / 4.
+  logic [4:0]         read_pair;
+  logic [GROUP_W-1:0] read_group;
+  logic [5:0]         read_row;
+
+  assign read_pair = step_line(1'b1, read_index);
+  assign read_group = step_group(read_index);
+  assign read_row = 6'(FFT_POINTS * int'(read_group));
 
   assign write = take & in_range & beat_count[0];
   assign write_bank = beat_count[5:4];
   assign write_address = {slot, beat_count[9:6], beat_count[3:1]};
   assign write_data = {beat_data, low_beat};
-  assign read_address = {read_slot, read_index[3:0], read_index[7:5]};
+  assign read_address = {read_slot, read_row[5:2], read_pair[4:2]};
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      read_bank[m] = read_active & ((FFT_POINTS >= 4) || (3'(2'(m - int'(read_row[1:0]))) < 3'(FFT_POINTS)));
+    end
+  end
 
   sram_256x128 u_amp_bank0 (
     .clk       (clk),
     .test_mode (test_mode),
-    .ce        (read_active | (write & (write_bank == 2'd0))),
+    .ce        (read_bank[0] | (write & (write_bank == 2'd0))),
     .we        (write & (write_bank == 2'd0)),
     .addr      (read_active ? read_address : write_address),
     .wdata     (write_data),
@@ -249,7 +270,7 @@ module spectral_amp_store #(
   sram_256x128 u_amp_bank1 (
     .clk       (clk),
     .test_mode (test_mode),
-    .ce        (read_active | (write & (write_bank == 2'd1))),
+    .ce        (read_bank[1] | (write & (write_bank == 2'd1))),
     .we        (write & (write_bank == 2'd1)),
     .addr      (read_active ? read_address : write_address),
     .wdata     (write_data),
@@ -259,7 +280,7 @@ module spectral_amp_store #(
   sram_256x128 u_amp_bank2 (
     .clk       (clk),
     .test_mode (test_mode),
-    .ce        (read_active | (write & (write_bank == 2'd2))),
+    .ce        (read_bank[2] | (write & (write_bank == 2'd2))),
     .we        (write & (write_bank == 2'd2)),
     .addr      (read_active ? read_address : write_address),
     .wdata     (write_data),
@@ -269,16 +290,19 @@ module spectral_amp_store #(
   sram_256x128 u_amp_bank3 (
     .clk       (clk),
     .test_mode (test_mode),
-    .ce        (read_active | (write & (write_bank == 2'd3))),
+    .ce        (read_bank[3] | (write & (write_bank == 2'd3))),
     .we        (write & (write_bank == 2'd3)),
     .addr      (read_active ? read_address : write_address),
     .wdata     (write_data),
     .rdata     (bank_data[3])
   );
 
-  // Read data to lanes: row 4c+l of columns 2j and 2j+1 in lanes l and l+4
+  // Read data to lanes: row FFT_POINTS*g + l of column 2j + t in lane
+  // FFT_POINTS*t + l
   logic                read_valid_d1;
   logic                read_valid_d2;
+  logic [1:0]          read_base_d1;
+  logic [1:0]          read_base_d2;
   logic [1:0]          read_pair_d1;
   logic [1:0]          read_pair_d2;
   logic signed [4:0]   read_scale_d1;
@@ -297,14 +321,15 @@ module spectral_amp_store #(
   end
 
   always_ff @(posedge clk) begin
-    read_pair_d1 <= {read_index[4], read_index[8]};
+    read_base_d1 <= read_row[1:0];
+    read_base_d2 <= read_base_d1;
+    read_pair_d1 <= read_pair[1:0];
     read_pair_d2 <= read_pair_d1;
     read_scale_d1 <= read_context[4:0];
     read_scale_d2 <= read_scale_d1;
     modrep_scale <= read_scale_d2;
-    for (int lane = 0; lane < 4; lane++) begin
-      modrep_amplitude[16*lane +: 16] <= bank_data[lane][32*read_pair_d2 +: 16];
-      modrep_amplitude[16*(lane + 4) +: 16] <= bank_data[lane][32*read_pair_d2 + 16 +: 16];
+    for (int n = 0; n < LANES; n++) begin
+      modrep_amplitude[16*n +: 16] <= bank_data[2'(read_base_d2 + 2'(n % FFT_POINTS))][32*read_pair_d2 + 16*(n / FFT_POINTS) +: 16];
     end
   end
 

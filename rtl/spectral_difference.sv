@@ -1,17 +1,21 @@
 // Difference of I2: the inverse output aligned to Q1.15, minus the exit wave
-module spectral_difference (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         in_valid,
-  input  logic [8:0]   in_index,
-  input  logic [5:0]   in_scale,
-  input  logic         in_bad,
-  input  logic [255:0] in_data,
-  input  logic [255:0] exit_wave,
-  output logic         df_valid,
-  output logic [8:0]   df_index,
-  output logic [255:0] df_data
+module spectral_difference
+  import epie_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                in_valid,
+  input  logic [INDEX_W-1:0]  in_index,
+  input  logic [5:0]          in_scale,
+  input  logic                in_bad,
+  input  logic [VECTOR_W-1:0] in_data,
+  input  logic [VECTOR_W-1:0] exit_wave,
+  output logic                df_valid,
+  output logic [INDEX_W-1:0]  df_index,
+  output logic [VECTOR_W-1:0] df_data
 );
+
+  localparam int PARTS = 2 * LANES;
 
   // Part m with F fraction bits goes to Q1.15 as m << (15 - F), or as
   // rnd(m, F - 15) for F > 15. We take bits 17:0 of (m << 16) >>> F, which
@@ -54,10 +58,10 @@ module spectral_difference (
 
   // Alignment
   logic               aligned_valid;
-  logic [8:0]         aligned_index;
+  logic [INDEX_W-1:0] aligned_index;
   logic               aligned_bad;
-  logic signed [16:0] aligned [16];
-  logic [15:0]        round_up;
+  logic signed [16:0] aligned [PARTS];
+  logic [PARTS-1:0]   round_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,7 +74,7 @@ module spectral_difference (
   always_ff @(posedge clk) begin
     aligned_index <= in_index;
     aligned_bad <= in_bad;
-    for (int part = 0; part < 16; part++) begin
+    for (int part = 0; part < PARTS; part++) begin
       {aligned[part], round_up[part]} <= align(in_data[16*part +: 16], in_scale, too_wide);
     end
   end
@@ -86,7 +90,7 @@ module spectral_difference (
 
   always_ff @(posedge clk) begin
     df_index <= aligned_index;
-    for (int part = 0; part < 16; part++) begin
+    for (int part = 0; part < PARTS; part++) begin
       if (aligned_bad) begin
         df_data[16*part +: 16] <= 16'd0;
       end else begin

@@ -1,62 +1,64 @@
-// One frame buffer: a 64x64 frame of 2x2 blocks in four macros
-module spectral_frame_buffer (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         test_mode,
-  input  logic         read_valid,
-  input  logic         read_column,
-  input  logic         read_half,
-  input  logic [7:0]   read_address,
-  input  logic         write_valid,
-  input  logic         write_column,
-  input  logic         write_half,
-  input  logic [7:0]   write_address,
-  input  logic [255:0] write_data,
-  output logic [127:0] bank0_data,
-  output logic [127:0] bank1_data,
-  output logic [127:0] bank2_data,
-  output logic [127:0] bank3_data
+// One frame buffer: a 64x64 frame of 2x2 blocks in four macros. A step
+// touches BLOCKS_PER_STEP blocks, each in its own macro.
+module spectral_frame_buffer
+  import epie_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_mode,
+  input  logic                read_valid,
+  input  logic                read_column,
+  input  logic [4:0]          read_line,
+  input  logic [GROUP_W-1:0]  read_group,
+  input  logic                write_valid,
+  input  logic                write_column,
+  input  logic [4:0]          write_line,
+  input  logic [GROUP_W-1:0]  write_group,
+  input  logic [VECTOR_W-1:0] write_data,
+  output logic [127:0]        bank_data [4]
 );
 
-  // A row step touches the banks whose bit 0 is the row pair's low bit, a
-  // column step the banks whose bit 1 is the column pair's low bit.
   logic [3:0]   read_bank;
   logic [3:0]   write_bank;
   logic [3:0]   enable;
+  logic [7:0]   read_address [4];
+  logic [7:0]   write_address [4];
   logic [7:0]   address [4];
+  logic [127:0] block_word [BLOCKS_PER_STEP];
   logic [127:0] word [4];
-  logic [127:0] row_first;
-  logic [127:0] row_second;
-  logic [127:0] column_first;
-  logic [127:0] column_second;
 
+  // Lanes to block words, samples (0,0) (0,1) (1,0) (1,1) of each block
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (read_column) begin
-        read_bank[bank] = read_valid & (bank[1] == read_half);
-      end else begin
-        read_bank[bank] = read_valid & (bank[0] == read_half);
-      end
-      if (write_column) begin
-        write_bank[bank] = write_valid & (bank[1] == write_half);
-      end else begin
-        write_bank[bank] = write_valid & (bank[0] == write_half);
-      end
-      enable[bank] = read_bank[bank] | write_bank[bank];
-      address[bank] = write_bank[bank] ? write_address : read_address;
+    for (int u = 0; u < BLOCKS_PER_STEP; u++) begin
+      block_word[u] = '0;
+    end
+    for (int n = 0; n < LANES; n++) begin
+      block_word[lane_block(n)][32*lane_sample(write_column, n) +: 32] = write_data[32*n +: 32];
     end
   end
 
-  // Lanes to block words, samples (0,0) (0,1) (1,0) (1,1) of the block
-  assign row_first = {write_data[5*32 +: 32], write_data[4*32 +: 32], write_data[1*32 +: 32], write_data[0*32 +: 32]};
-  assign row_second = {write_data[7*32 +: 32], write_data[6*32 +: 32], write_data[3*32 +: 32], write_data[2*32 +: 32]};
-  assign column_first = {write_data[5*32 +: 32], write_data[1*32 +: 32], write_data[4*32 +: 32], write_data[0*32 +: 32]};
-  assign column_second = {write_data[7*32 +: 32], write_data[3*32 +: 32], write_data[6*32 +: 32], write_data[2*32 +: 32]};
-
-  assign word[0] = write_column ? column_first : row_first;
-  assign word[1] = write_column ? column_second : row_first;
-  assign word[2] = write_column ? column_first : row_second;
-  assign word[3] = write_column ? column_second : row_second;
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_bank[bank] = 1'b0;
+      write_bank[bank] = 1'b0;
+      read_address[bank] = '0;
+      write_address[bank] = '0;
+      word[bank] = block_word[0];
+      for (int u = 0; u < BLOCKS_PER_STEP; u++) begin
+        if (block_bank(read_column, read_line, read_group, u) == 2'(bank)) begin
+          read_bank[bank] = read_valid;
+          read_address[bank] = block_address(read_column, read_line, read_group, u);
+        end
+        if (block_bank(write_column, write_line, write_group, u) == 2'(bank)) begin
+          write_bank[bank] = write_valid;
+          write_address[bank] = block_address(write_column, write_line, write_group, u);
+          word[bank] = block_word[u];
+        end
+      end
+      enable[bank] = read_bank[bank] | write_bank[bank];
+      address[bank] = write_bank[bank] ? write_address[bank] : read_address[bank];
+    end
+  end
 
   // Banks
   sram_256x128 u_bank0 (
@@ -66,7 +68,7 @@ module spectral_frame_buffer (
     .we        (write_bank[0]),
     .addr      (address[0]),
     .wdata     (word[0]),
-    .rdata     (bank0_data)
+    .rdata     (bank_data[0])
   );
 
   sram_256x128 u_bank1 (
@@ -76,7 +78,7 @@ module spectral_frame_buffer (
     .we        (write_bank[1]),
     .addr      (address[1]),
     .wdata     (word[1]),
-    .rdata     (bank1_data)
+    .rdata     (bank_data[1])
   );
 
   sram_256x128 u_bank2 (
@@ -86,7 +88,7 @@ module spectral_frame_buffer (
     .we        (write_bank[2]),
     .addr      (address[2]),
     .wdata     (word[2]),
-    .rdata     (bank2_data)
+    .rdata     (bank_data[2])
   );
 
   sram_256x128 u_bank3 (
@@ -96,7 +98,7 @@ module spectral_frame_buffer (
     .we        (write_bank[3]),
     .addr      (address[3]),
     .wdata     (word[3]),
-    .rdata     (bank3_data)
+    .rdata     (bank_data[3])
   );
 
   // A single-port macro takes one access a cycle

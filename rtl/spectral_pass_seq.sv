@@ -1,4 +1,5 @@
-// Pass sequencer. A command starts walks over the 512 steps of its pass,
+// Pass sequencer. A command starts walks over the VECTORS_PER_FRAME steps of
+// its pass,
 // each a fixed number of cycles behind the command: the buffer reads, the
 // output side (X for the difference, R writes) and, for F2, the S writes
 // behind the modulus replacement. Each walk keeps the context of its own
@@ -26,31 +27,31 @@ module spectral_pass_seq
   output logic                rd_valid,
   output logic [4:0]          rd_buffer,
   output logic                rd_column,
-  output logic                rd_half,
-  output logic [7:0]          rd_address,
+  output logic [4:0]          rd_line,
+  output logic [GROUP_W-1:0]  rd_group,
   output logic                fft_valid,
-  output logic [3:0]          fft_group,
+  output logic [GROUP_W-1:0]  fft_group,
   output logic                fft_inverse,
   output logic signed [4:0]   fft_shift,
   output logic                xd_valid,
   output logic                xd_xbuf,
-  output logic                xd_half,
-  output logic [7:0]          xd_address,
+  output logic [4:0]          xd_line,
+  output logic [GROUP_W-1:0]  xd_group,
   output logic                wr_valid,
   output logic                wr_rbuf,
   output logic                wr_column,
-  output logic                wr_half,
-  output logic [7:0]          wr_address,
+  output logic [4:0]          wr_line,
+  output logic [GROUP_W-1:0]  wr_group,
   output logic                wr_first,
   output logic                sw_valid,
-  output logic                sw_half,
-  output logic [7:0]          sw_address,
+  output logic [4:0]          sw_line,
+  output logic [GROUP_W-1:0]  sw_group,
   output logic                diff_valid,
-  output logic [8:0]          diff_index,
+  output logic [INDEX_W-1:0]  diff_index,
   output logic [5:0]          diff_scale,
   output logic                diff_bad,
   input  logic                fft_out_valid,
-  input  logic [3:0]          fft_out_group,
+  input  logic [GROUP_W-1:0]  fft_out_group,
   input  logic                modrep_out_valid
 );
 
@@ -64,16 +65,6 @@ module spectral_pass_seq
       end
     end
     return shift;
-  endfunction
-
-  // Step index to buffer address: a row step is vector 16a+c, a column step
-  // walks the column pairs j = 0, 2, .., 30, 1, 3, .., 31.
-  function automatic logic [7:0] step_address(input logic column, input logic [8:0] index);
-    return column ? {index[3:0], index[7:4]} : {index[8:5], index[3:0]};
-  endfunction
-
-  function automatic logic step_half(input logic column, input logic [8:0] index);
-    return column ? index[8] : index[4];
   endfunction
 
   // Exponents of S and of both R buffers: F_S - 4 and the misframe flag
@@ -122,7 +113,7 @@ module spectral_pass_seq
   // Buffer reads
   logic       read_waiting;
   logic       read_active;
-  logic [8:0] read_index;
+  logic [INDEX_W-1:0] read_index;
   logic [8:0] read_context;
   logic [1:0] read_pass;
   logic       read_xbuf;
@@ -148,8 +139,8 @@ module spectral_pass_seq
 
   assign rd_valid = read_active;
   assign rd_column = read_pass[0] ^ read_pass[1];
-  assign rd_half = step_half(rd_column, read_index);
-  assign rd_address = step_address(rd_column, read_index);
+  assign rd_line = step_line(rd_column, read_index);
+  assign rd_group = step_group(read_index);
   assign rd_buffer[0] = (read_pass == PASS_F1) & ~read_xbuf;
   assign rd_buffer[1] = (read_pass == PASS_F1) & read_xbuf;
   assign rd_buffer[2] = read_pass[0] & ~read_rbuf;
@@ -158,7 +149,7 @@ module spectral_pass_seq
 
   // FFT input control, level with the frame buffers' input register
   logic [2:0]        in_valid_pipe;
-  logic [3:0]        in_group_pipe [2];
+  logic [GROUP_W-1:0] in_group_pipe [2];
   logic [1:0]        in_inverse_pipe;
   logic signed [4:0] in_shift_pipe [2];
 
@@ -171,7 +162,7 @@ module spectral_pass_seq
   end
 
   always_ff @(posedge clk) begin
-    in_group_pipe[0] <= read_index[3:0];
+    in_group_pipe[0] <= step_group(read_index);
     in_group_pipe[1] <= in_group_pipe[0];
     fft_group <= in_group_pipe[1];
     in_inverse_pipe <= {in_inverse_pipe[0], read_pass[1]};
@@ -186,7 +177,7 @@ module spectral_pass_seq
   // Output side: X read a cycle before the FFT output, then R writes and
   // the difference in the cycle of the output
   logic        out_active;
-  logic [8:0]  out_index;
+  logic [INDEX_W-1:0] out_index;
   logic [10:0] out_context;
   logic [1:0]  out_pass;
 
@@ -207,12 +198,12 @@ module spectral_pass_seq
   assign out_pass = out_context[10:9];
   assign xd_valid = out_active & (out_pass == PASS_I2);
   assign xd_xbuf = out_context[8];
-  assign xd_half = step_half(1'b0, out_index);
-  assign xd_address = step_address(1'b0, out_index);
+  assign xd_line = step_line(1'b0, out_index);
+  assign xd_group = step_group(out_index);
 
   logic       step_valid;
   logic [1:0] step_pass;
-  logic [8:0] step_index;
+  logic [INDEX_W-1:0] step_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,15 +223,15 @@ module spectral_pass_seq
 
   assign wr_valid = step_valid & ((step_pass == PASS_F1) | (step_pass == PASS_I1));
   assign wr_column = step_pass == PASS_I1;
-  assign wr_half = step_half(wr_column, step_index);
-  assign wr_address = step_address(wr_column, step_index);
-  assign wr_first = step_index == 9'd0;
+  assign wr_line = step_line(wr_column, step_index);
+  assign wr_group = step_group(step_index);
+  assign wr_first = step_index == '0;
   assign diff_valid = step_valid & (step_pass == PASS_I2);
   assign diff_index = step_index;
 
   // S writes behind the modulus replacement
   logic       swrite_active;
-  logic [8:0] swrite_index;
+  logic [INDEX_W-1:0] swrite_index;
 
   spectral_pass_stream #(
     .DELAY     (SWRITE_DELAY),
@@ -257,8 +248,8 @@ module spectral_pass_seq
   );
 
   assign sw_valid = swrite_active;
-  assign sw_half = step_half(1'b1, swrite_index);
-  assign sw_address = step_address(1'b1, swrite_index);
+  assign sw_line = step_line(1'b1, swrite_index);
+  assign sw_group = step_group(swrite_index);
 
   // Commands at least a pass apart, no read of an R that a pass still
   // writes, and fixed latencies of the FFT and the modulus replacement
@@ -271,13 +262,13 @@ module spectral_pass_seq
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(cmd_valid && (read_waiting || (read_active && read_index < 9'(512 - READ_DELAY)))))
-        else $error("pass command less than 512 cycles after the previous one");
+      assert (!(cmd_valid && (read_waiting || (read_active && read_index < INDEX_W'(VECTORS_PER_FRAME - READ_DELAY)))))
+        else $error("pass command less than a pass after the previous one");
       assert (!(r_reader && r_writer))
         else $error("R buffer read by a pass while an earlier pass still writes it");
       assert (fft_out_valid == step_valid)
         else $error("FFT output out of step with the pass");
-      assert (!step_valid || fft_out_group == step_index[3:0])
+      assert (!step_valid || fft_out_group == step_group(step_index))
         else $error("FFT output group out of step with the pass");
       assert (modrep_out_valid == swrite_active)
         else $error("modulus replacement output out of step with F2");
