@@ -55,10 +55,14 @@ module pos_sched (
   localparam int PASS_CYCLES = VECTORS_PER_FRAME;
   localparam int BARRIER_CYCLES = PASS_CYCLES + SPECTRAL_I2_LATENCY;
 
-  // F2 frees its frame about 570 cycles after its command, and the frame
-  // count comes back through two registers. Drops and the next F2 wait this
-  // long so that amp_frames no longer counts the frame in use.
-  localparam int FRAME_HOLD = 640;
+  // F2 frees its frame a pass and its read delay (about SPECTRAL_I2_LATENCY
+  // less 6) after its command, and the frame count comes back through two
+  // registers. Drops and the next F2 wait this long so that amp_frames no
+  // longer counts the frame in use.
+  localparam int FRAME_HOLD = PASS_CYCLES + SPECTRAL_I2_LATENCY + 80;
+  localparam int GAP_W = $clog2(PASS_CYCLES);
+  localparam int BARRIER_W = $clog2(BARRIER_CYCLES);
+  localparam int FRAME_W = $clog2(FRAME_HOLD + 1);
   localparam int DROP_SETTLE = 8;
 
   // df_last is seen three cycles after the last I2 vector left the FFT
@@ -139,12 +143,12 @@ module pos_sched (
   logic [2:0] drop_ticket [2];
   logic drop_full;
   logic drop_issue;
-  logic [9:0] frame_wait;
+  logic [FRAME_W-1:0] frame_wait;
   logic frame_ok;
 
   // Pass sequencer
-  logic [8:0] gap_wait;
-  logic [9:0] barrier_wait;
+  logic [GAP_W-1:0] gap_wait;
+  logic [BARRIER_W-1:0] barrier_wait;
   logic barrier_slot;
   logic i1_due;
   logic i1_slot;
@@ -290,11 +294,11 @@ module pos_sched (
   end
 
   // Pass choice: a forced I1, else the oldest slot that may go
-  assign frame_ok = (frame_wait == 10'd0) & (amp_frames != 2'd0);
+  assign frame_ok = (frame_wait == '0) & (amp_frames != 2'd0);
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      barrier_on[s] = (barrier_wait != 10'd0) & (barrier_slot == s[0]);
+      barrier_on[s] = (barrier_wait != '0) & (barrier_slot == s[0]);
       gate[s] = slot_last[s];
       if (slot_valid[1-s] && slot_stage[1-s] != STAGE_GATHER && slot_stage[1-s] != STAGE_READY) begin
         gate[s] = 1'b1;
@@ -311,7 +315,7 @@ module pos_sched (
     end
   end
 
-  assign issue = (gap_wait == 9'd0) & (i1_due | (|issue_ok));
+  assign issue = (gap_wait == '0) & (i1_due | (|issue_ok));
 
   always_comb begin
     if (i1_due) begin
@@ -335,21 +339,21 @@ module pos_sched (
   // Pass timers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gap_wait <= 9'd0;
-      barrier_wait <= 10'd0;
+      gap_wait <= '0;
+      barrier_wait <= '0;
       barrier_slot <= 1'b0;
       i1_due <= 1'b0;
       i1_slot <= 1'b0;
     end else begin
       if (issue) begin
-        gap_wait <= 9'(PASS_CYCLES - 1);
-      end else if (gap_wait != 9'd0) begin
+        gap_wait <= GAP_W'(PASS_CYCLES - 1);
+      end else if (gap_wait != '0) begin
         gap_wait <= gap_wait - 1'b1;
       end
       if (issue && (issue_pass == PASS_F1 || issue_pass == PASS_I1)) begin
-        barrier_wait <= 10'(BARRIER_CYCLES - 1);
+        barrier_wait <= BARRIER_W'(BARRIER_CYCLES - 1);
         barrier_slot <= issue_slot;
-      end else if (barrier_wait != 10'd0) begin
+      end else if (barrier_wait != '0) begin
         barrier_wait <= barrier_wait - 1'b1;
       end
       if (issue && issue_pass == PASS_F2) begin
@@ -372,7 +376,7 @@ module pos_sched (
       drop_count <= 2'd0;
       drop_ticket[0] <= 3'd0;
       drop_ticket[1] <= 3'd0;
-      frame_wait <= 10'd0;
+      frame_wait <= '0;
     end else begin
       if (drop_now || gather_now) begin
         ticket_next <= ticket_next + 1'b1;
@@ -394,10 +398,10 @@ module pos_sched (
         drop_ticket[0] <= ticket_next;
       end
       if (drop_issue) begin
-        frame_wait <= 10'(DROP_SETTLE);
+        frame_wait <= FRAME_W'(DROP_SETTLE);
       end else if (issue && issue_pass == PASS_F2) begin
-        frame_wait <= 10'(FRAME_HOLD);
-      end else if (frame_wait != 10'd0) begin
+        frame_wait <= FRAME_W'(FRAME_HOLD);
+      end else if (frame_wait != '0) begin
         frame_wait <= frame_wait - 1'b1;
       end
     end
