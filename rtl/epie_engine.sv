@@ -105,8 +105,8 @@ module epie_engine
   logic [255:0] up_data_q;
   logic [3:0]   up_done_q;
   logic         df_valid_q;
-  logic [8:0]   df_index_q;
-  logic [255:0] df_data_q;
+  logic [INDEX_W-1:0]  df_index_q;
+  logic [VECTOR_W-1:0] df_data_q;
   logic [1:0]   df_amp_frames_q;
   logic         df_amp_error_q;
 
@@ -240,7 +240,7 @@ module epie_engine
     .cmd_rbuf         (cmd_rbuf),
     .amp_drop         (amp_drop),
     .amp_frames       (df_amp_frames_q),
-    .df_last          (df_valid_q && df_index_q == 9'd511),
+    .df_last          (df_valid_q && df_index_q == INDEX_W'(VECTORS_PER_FRAME - 1)),
     .gather_start     (gather_start),
     .gather_x         (gather_x),
     .gather_y         (gather_y),
@@ -259,20 +259,21 @@ module epie_engine
   logic        read_valid;
   logic        read_update;
   logic [4:0]  read_pair;
-  logic [3:0]  read_group;
+  logic [COL_W-1:0] read_group;
   logic [1:0]  scale_amount;
   logic        scale_update;
   logic [15:0] scale_alpha;
   logic        walk_valid;
+  logic [3:0]  walk_tiles;
   logic        walk_update;
   logic [7:0]  walk_row;
   logic [23:0] walk_col;
-  logic        walk_last;
+  logic [3:0]  walk_last;
   logic [15:0] walk_beta;
   logic [1:0]  diff_amount;
   logic        return_gather;
   logic        return_update;
-  logic [8:0]  return_index;
+  logic [INDEX_W-1:0] return_index;
   logic        return_xbuf;
   logic [1:0]  return_amount;
 
@@ -298,6 +299,7 @@ module epie_engine
     .scale_update  (scale_update),
     .scale_alpha   (scale_alpha),
     .cmd_valid     (walk_valid),
+    .cmd_tiles     (walk_tiles),
     .cmd_update    (walk_update),
     .cmd_row       (walk_row),
     .cmd_col       (walk_col),
@@ -315,11 +317,11 @@ module epie_engine
   );
 
   // probe store and the probe path to the tiles
-  logic [255:0] probe_lanes;
+  logic [VECTOR_W-1:0] probe_lanes;
   logic [255:0] probe_tiles;
   logic [255:0] diff_tiles;
-  logic [255:0] return_lanes;
-  logic [255:0] ew_data_q;
+  logic [VECTOR_W-1:0] return_lanes;
+  logic [VECTOR_W-1:0] ew_data_q;
   logic         word_read;
   logic         word_write;
   logic [5:0]   word_row;
@@ -462,14 +464,14 @@ module epie_engine
         dn_op_q <= OP_IDLE;
         dn_last_q <= 1'b0;
       end else begin
-        if (walk_valid) begin
+        if (walk_tiles[t]) begin
           dn_op_q <= walk_update ? OP_UPDATE : OP_GATHER;
         end else if (xfer_cmd_valid && xfer_cmd_tile == 2'(t)) begin
           dn_op_q <= xfer_cmd_op;
         end else begin
           dn_op_q <= OP_IDLE;
         end
-        dn_last_q <= walk_valid && walk_last;
+        dn_last_q <= walk_tiles[t] && walk_last[t];
       end
     end
 
@@ -589,7 +591,7 @@ module epie_engine
 
   // spectral partition with its hub output and input registers
   logic       ew_valid_q;
-  logic [8:0] ew_index_q;
+  logic [INDEX_W-1:0] ew_index_q;
   logic       ew_xbuf_q;
   logic       cfg_run_q;
   logic       cfg_cmd_valid_q;
@@ -598,8 +600,8 @@ module epie_engine
   logic       cfg_cmd_rbuf_q;
   logic       cfg_amp_drop_q;
   logic       df_valid;
-  logic [8:0] df_index;
-  logic [255:0] df_data;
+  logic [INDEX_W-1:0] df_index;
+  logic [VECTOR_W-1:0] df_data;
   logic [1:0] df_amp_frames;
   logic       df_amp_error;
 

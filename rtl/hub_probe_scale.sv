@@ -8,7 +8,9 @@
 // row (the last one goes with the rounding constant). The conjugate is taken
 // by negating the digits of the imaginary parts. A gather multiplies by 1.0 (4096) without the
 // conjugate, so the rounding returns P unchanged.
-module hub_probe_scale (
+module hub_probe_scale
+  import epie_pkg::*;
+(
   input  logic         clk,
 
   // cycle c+1 of the probe read
@@ -17,7 +19,7 @@ module hub_probe_scale (
   input  logic [15:0]  alpha,
 
   // cycle c+2
-  input  logic [255:0] lanes,
+  input  logic [VECTOR_W-1:0] lanes,
 
   // cycle c+5, tile t in bits 64t+63:64t
   output logic [255:0] tiles
