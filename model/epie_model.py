@@ -16,6 +16,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 FRAME = 64
+LANES = 4  # datapath lanes of the RTL; only the patch vector helpers use it
 OBJECT_SIZE = 256
 MAX_OFFSET = 192
 OVERLAP = 64
@@ -570,15 +571,20 @@ class Engine:
 
 # Patch vectors
 
-def frame_to_vectors(frame):
-    """(64, 64, 2) frame to (512, 8, 2) patch vectors in vector index order."""
+def frame_to_vectors(frame, lanes=LANES):
+    """(64, 64, 2) frame to (4096 / lanes, lanes, 2) patch vectors in vector
+    index order. Vector 64a/c + b (c = lanes / 2 columns) holds rows 2a and
+    2a+1 by columns cb to cb+c-1; lane l is row 2a + l / c, column cb + l % c.
+    Only the RTL's datapath width depends on lanes, never a result."""
+    columns = lanes // 2
     frame = np.asarray(frame, dtype=np.int64)
-    blocks = frame.reshape(32, 2, 16, 4, 2).transpose(0, 2, 1, 3, 4)
-    return blocks.reshape(512, 8, 2)
+    blocks = frame.reshape(32, 2, FRAME // columns, columns, 2).transpose(0, 2, 1, 3, 4)
+    return blocks.reshape(4096 // lanes, lanes, 2)
 
 
-def vectors_to_frame(vectors):
-    vectors = np.asarray(vectors, dtype=np.int64).reshape(32, 16, 2, 4, 2)
+def vectors_to_frame(vectors, lanes=LANES):
+    columns = lanes // 2
+    vectors = np.asarray(vectors, dtype=np.int64).reshape(32, FRAME // columns, 2, columns, 2)
     return vectors.transpose(0, 2, 1, 3, 4).reshape(FRAME, FRAME, 2)
 
 

@@ -447,11 +447,15 @@ def test_amplitude_line_layout():
 def test_patch_vectors():
     frame = np.zeros((64, 64, 2), dtype=np.int64)
     frame[..., 0] = np.arange(64)[:, None] * 100 + np.arange(64)[None, :]
-    vectors = model.frame_to_vectors(frame)
-    a, b = 5, 11
-    for lane in range(8):
-        assert vectors[16 * a + b, lane, 0] == (2 * a + lane // 4) * 100 + 4 * b + lane % 4
-    assert np.array_equal(model.vectors_to_frame(vectors), frame)
+    for lanes in (model.LANES, 4, 8):
+        columns = lanes // 2
+        vectors = model.frame_to_vectors(frame, lanes)
+        assert vectors.shape == (4096 // lanes, lanes, 2)
+        a, b = 5, 11
+        for lane in range(lanes):
+            assert vectors[64 // columns * a + b, lane, 0] == \
+                (2 * a + lane // columns) * 100 + columns * b + lane % columns
+        assert np.array_equal(model.vectors_to_frame(vectors, lanes), frame)
 
 
 def test_cases_replay():
