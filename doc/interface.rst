@@ -71,9 +71,9 @@ Amplitudes
 
 Frame format and misframing are in the engine specification. The engine
 stores up to two complete frames ahead of their F2 pass. ``amp_ready`` is
-low while both slots are full, and while an F2 pass reads the store (554
-cycles of every 2,048 in a steady stream), because F2 reads all four
-macros of the store in every cycle.
+low while both slots are full, and while an F2 pass reads the store (1,090
+cycles of every 4,096 in a steady stream), because F2 reads the store in
+every cycle.
 
 Object and probe load and unload
 --------------------------------
@@ -117,7 +117,7 @@ All registers are cleared by ``rst_n``.
 address  name                   type  contents
 =======  =====================  ====  =========================================================
 0x000    ``ID``                 RO    0x45504945
-0x004    ``LANES``              RO    datapath lanes, 8
+0x004    ``LANES``              RO    datapath lanes, 4
 0x008    ``CTRL``               RW    bit 0 ``RUN``, bit 1 ``TARGET``, bit 2 ``LOAD``, bit 3 ``UNLOAD``
 0x00C    ``STATUS``             RO    bit 0 ``IDLE``, bit 1 ``LOAD_DONE``, bit 2 ``UNLOAD_DONE``
 0x010    ``ALPHA_NEXT``         RW    bits 15:0, object step factor of the next sweep, Q4.12

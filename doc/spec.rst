@@ -61,11 +61,11 @@ Patch sample ``(r, c)``, with row ``r`` and column ``c`` in 0 to 63, of the
 position with offsets ``(x0, y0)`` is object sample ``(y0 + r, x0 + c)``.
 The probe is indexed by ``(r, c)`` alike.
 
-A patch vector is the unit that moves between units in one cycle: eight
-samples, rows ``2a`` and ``2a+1`` by columns ``4b`` to ``4b+3`` of the patch
-(``a`` in 0 to 31, ``b`` in 0 to 15). Its vector index is ``16a + b``, and a
-patch is always sent in vector index order. Lane ``l`` of a vector is row
-``2a + l/4``, column ``4b + l%4``.
+A patch vector is the unit that moves between units in one cycle: ``LANES``
+= 4 samples, rows ``2a`` and ``2a+1`` by columns ``2b`` and ``2b+1`` of the
+patch (``a`` in 0 to 31, ``b`` in 0 to 31). Its vector index is ``32a + b``,
+and a patch is always sent in vector index order. Lane ``l`` of a vector is
+row ``2a + l/2``, column ``2b + l%2``.
 
 Object tiles
 ------------
@@ -76,11 +76,12 @@ column (row group ``g = y / 4``), sample ``i`` being row ``4g+i``. The word
 at ``(lc, g)`` is in macro ``2*(lc % 8) + (g % 2)`` at address
 ``32*(lc / 8) + g / 2``.
 
-The four columns of a patch vector fall in four different tiles, one column
-each. Patch lane column ``k`` goes to tile ``(x0 + k) % 4``; the rotation
-amount ``x0 % 4`` is fixed for a position. The two rows of a vector lie in
-one word, or in the words of two consecutive row groups, which sit in
-different macros.
+The two columns of a patch vector fall in two different tiles, one column
+each. Lane column ``k`` of vector ``b`` goes to tile ``(x0 + 2b + k) % 4``;
+the rotation amount ``(x0 + 2b) % 4`` alternates between two values from
+vector to vector, so each tile takes every other vector. The two rows of a
+vector lie in one word, or in the words of two consecutive row groups,
+which sit in different macros.
 
 Frame buffers
 -------------
@@ -90,10 +91,9 @@ block ``(i, j)`` = rows ``2i, 2i+1`` by columns ``2j, 2j+1``, with sample
 order ``(2i, 2j), (2i, 2j+1), (2i+1, 2j), (2i+1, 2j+1)``. Block ``(i, j)`` is
 in macro ``2*(j % 2) + (i % 2)`` at address ``16*(i / 2) + j / 2``.
 
-A row pass (two rows side by side) touches blocks ``(a, 2b)`` and
-``(a, 2b+1)`` in a cycle, and a column pass (two columns side by side)
-touches ``(2b, j)`` and ``(2b+1, j)``. Both pairs sit in different macros,
-so every pass moves whole words, one read and one write a macro at most.
+A row pass (two rows side by side) touches block ``(a, b)`` in a cycle, and
+a column pass (two columns side by side) touches ``(b, j)``: one macro, so
+every pass moves whole words, one read and one write a macro at most.
 
 Amplitude store
 ---------------
@@ -108,16 +108,18 @@ Probe store
 
 The probe word at row ``r`` and column group ``s`` holds columns ``4s`` to
 ``4s+3`` of row ``r``. It is in macro ``(r + s) % 4`` at address
-``4*r + s / 4``. A vector needs rows ``2a`` and ``2a+1`` at group ``b``,
-which are in consecutive macros.
+``4*r + s / 4``. A vector needs rows ``2a`` and ``2a+1`` at group ``b / 2``,
+which are in consecutive macros; vectors ``2s`` and ``2s+1`` share the two
+words, which are read for the first and written back once after the
+second.
 
 The FFT
 =======
 
 The spectral partition has one 64-point engine that runs two transforms
-side by side, four consecutive positions of each per cycle. A pass is 64
-transforms, 32 pairs of 16 cycles, 512 cycles in all. In a row pass the pair
-is rows ``2a, 2a+1``; in a column pass it is columns ``2j, 2j+1``.
+side by side, two consecutive positions of each per cycle. A pass is 64
+transforms, 32 pairs of 32 cycles, 1024 cycles in all. In a row pass the
+pair is rows ``2a, 2a+1``; in a column pass it is columns ``2j, 2j+1``.
 
 Forward transform
 -----------------
@@ -184,10 +186,10 @@ has one block exponent, kept as a count of fraction bits ``F`` (a mantissa
 =====  =======  ======================  ================================  ======
 pass   axis     reads                   writes                            cycles
 =====  =======  ======================  ================================  ======
-F1     rows     X                       R (forward)                       512
-F2     columns  R, amplitudes           S (forward, modulus replacement)  512
-I1     columns  S                       R (inverse)                       512
-I2     rows     R, X at the output      difference to the hub             512
+F1     rows     X                       R (forward)                       1024
+F2     columns  R, amplitudes           S (forward, modulus replacement)  1024
+I1     columns  S                       R (inverse)                       1024
+I2     rows     R, X at the output      difference to the hub             1024
 =====  =======  ======================  ================================  ======
 
 F1, F2 and I2 normalize their input. The block mask ``M`` of a frame is the
@@ -209,9 +211,9 @@ F2 and I1 take the column pairs ``j`` in the order 0, 2, 4, ..., 30, 1, 3,
 ..., 31. F2 writes S while I1, which starts in the cycle after F2's last
 input, reads S. A column pass with pair ``j`` uses only macros
 ``2*(j % 2)`` and ``2*(j % 2) + 1`` of a buffer. F2's last pairs in flight
-are odd, and I1 reads the even pairs for its first 256 cycles, so the two
-never meet in a macro whatever the engine latency is, up to 256 cycles.
-Every even pair of S was written at least 256 cycles before I1 reads it.
+are odd, and I1 reads the even pairs for its first 512 cycles, so the two
+never meet in a macro whatever the engine latency is, up to 512 cycles.
+Every even pair of S was written at least 512 cycles before I1 reads it.
 
 Modulus replacement
 -------------------
@@ -241,7 +243,7 @@ special case is made for it. S then has ``F_S = 4 + t``.
 Difference
 ----------
 
-I2 output is in natural order, two rows of four columns a cycle, which is a
+I2 output is in natural order, two rows of two columns a cycle, which is a
 patch vector. With ``F = F_S + s2``, each part ``m`` of the inverse output
 is aligned to Q1.15 as ``rnd(m, F - 15)`` for ``F > 15`` or ``m << (15 - F)``
 for ``F <= 15``, formed in 32 bits. The difference is
@@ -328,10 +330,10 @@ nothing uses.
 Throughput
 ==========
 
-The engine spends 2048 cycles on a position (16,384 / LANES with
-LANES = 8). Passes of two positions are interleaved in a fixed steady
+The engine spends 4096 cycles on a position (16,384 / LANES with
+LANES = 4). Passes of two positions are interleaved in a fixed steady
 order: F1(n+1), I2(n), F2(n+1), I1(n+1), then F1(n+2), I2(n+1), and so on.
-Both barriers (F1 to F2 and I1 to I2 of one position) are then 512 cycles
+Both barriers (F1 to F2 and I1 to I2 of one position) are then 1024 cycles
 wide, which covers the engine latency. Position n+2 is gathered during
 F2(n+1) and I1(n+1).
 
@@ -398,11 +400,12 @@ For a command at the tile's pins in cycle k:
 - for an update with ``dn_last``, ``up_done`` is high at the pins for one
   cycle in ``k + 10``, when the word is written.
 
-A tile takes one command a cycle. The old object word of an update is read
-when its command arrives and written back 9 cycles later. The distance is
-not a multiple of 8, because consecutive update commands walk consecutive
-local columns and a column returns to the same macro pair every 8 columns.
-The same word is read again 16 cycles later at the earliest (next row
+A tile takes one command a cycle at most; with two columns a vector it gets
+one every other cycle. The old object word of an update is read when its
+command arrives and written back 9 cycles later. Consecutive update
+commands of a tile walk consecutive local columns two cycles apart, and a
+column returns to the same macro pair every 8 columns, 16 cycles later.
+The same word is read again 32 cycles later at the earliest (next row
 pair), after its write.
 
 Hub to spectral
@@ -412,9 +415,9 @@ Hub to spectral
 port               width  meaning
 =================  =====  =========================================================
 ``ew_valid``       1      an exit-wave vector
-``ew_index``       9      its vector index
+``ew_index``       10     its vector index
 ``ew_xbuf``        1      X buffer that it goes to
-``ew_data``        256    eight samples in lane order
+``ew_data``        128    four samples in lane order
 ``cfg_run``        1      streams enabled (``CTRL.RUN``)
 ``cfg_cmd_valid``  1      start a pass
 ``cfg_cmd_pass``   2      0 F1, 1 F2, 2 I1, 3 I2
@@ -422,8 +425,8 @@ port               width  meaning
 ``cfg_cmd_rbuf``   1      R buffer (all passes)
 ``cfg_amp_drop``   1      discard the oldest complete amplitude frame
 ``df_valid``       1      a difference vector
-``df_index``       9      its vector index
-``df_data``        256    eight samples in lane order
+``df_index``       10     its vector index
+``df_data``        128    four samples in lane order
 ``df_amp_frames``  2      complete amplitude frames held, 0 to 2
 ``df_amp_error``   1      pulse: a misframed amplitude frame ended
 =================  =====  =========================================================
@@ -433,8 +436,8 @@ its slot is freed after the pass's last amplitude read. ``df_amp_frames``
 counts the complete frames that no F2 has claimed, and shows an F2 command or
 a ``cfg_amp_drop`` two cycles after it is at the ``cfg_`` pins. The hub
 waits at least 8 cycles after a drop before it looks at the count again.
-A pass command may come at most once every 512 cycles. For an I2 command at the
+A pass command may come at most once every 1024 cycles. For an I2 command at the
 pins in cycle k, difference vector ``i`` is at the ``df_`` pins in cycle
-``k + 48 + i``. The last one leaves the FFT engine two cycles before it is
+``k + 72 + i``. The last one leaves the FFT engine two cycles before it is
 at the pins. An F1 command may come once the last vector of its gather has
 been at the ``ew_`` pins for 2 cycles.

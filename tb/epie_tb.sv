@@ -34,7 +34,7 @@ module epie_tb;
   localparam int StatusUnloadDone = 2;
 
   localparam logic [31:0] EngineId    = 32'h4550_4945;
-  localparam int          EngineLanes = 8;
+  localparam int          EngineLanes = 4;
   localparam int          ReleaseMaxCycles = 16;
 
   localparam int CoreResetCycles = 32;
