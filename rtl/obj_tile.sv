@@ -3,7 +3,8 @@
 // pin register and reads its words in the next cycle. An update writes its
 // word back nine cycles after the read and takes the slots that it leaves
 // alone from the macro output. That output still holds the word it read,
-// because a stream reads the same macro again only eight cycles later.
+// because a stream reads the same macro again only eight commands (at least
+// eight cycles) later.
 module obj_tile
   import epie_pkg::*;
 (

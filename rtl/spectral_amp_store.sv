@@ -302,7 +302,7 @@ module spectral_amp_store
   logic                read_valid_d1;
   logic                read_valid_d2;
   logic [1:0]          read_base_d1;
-  logic [1:0]          read_base_d2;
+  logic [1:0]          read_bank_d2 [LANES];
   logic [1:0]          read_pair_d1;
   logic [1:0]          read_pair_d2;
   logic signed [4:0]   read_scale_d1;
@@ -322,14 +322,16 @@ module spectral_amp_store
 
   always_ff @(posedge clk) begin
     read_base_d1 <= read_row[1:0];
-    read_base_d2 <= read_base_d1;
+    for (int n = 0; n < LANES; n++) begin
+      read_bank_d2[n] <= read_base_d1 + 2'(n % FFT_POINTS);
+    end
     read_pair_d1 <= read_pair[1:0];
     read_pair_d2 <= read_pair_d1;
     read_scale_d1 <= read_context[4:0];
     read_scale_d2 <= read_scale_d1;
     modrep_scale <= read_scale_d2;
     for (int n = 0; n < LANES; n++) begin
-      modrep_amplitude[16*n +: 16] <= bank_data[2'(read_base_d2 + 2'(n % FFT_POINTS))][32*read_pair_d2 + 16*(n / FFT_POINTS) +: 16];
+      modrep_amplitude[16*n +: 16] <= bank_data[read_bank_d2[n]][32*read_pair_d2 + 16*(n / FFT_POINTS) +: 16];
     end
   end
 

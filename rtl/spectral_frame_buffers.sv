@@ -1,7 +1,7 @@
 // Five frame buffers (X0, X1, R0, R1, S) with their read and write paths.
 // Reads of a pass come back two cycles after the request and are steered
 // into patch lane order for the FFT input register. X is read a second way
-// for the difference, and the block masks of X and R are collected as the
+// for the difference, into a register of its own, and the block masks of X and R are collected as the
 // buffers are written.
 module spectral_frame_buffers
   import epie_pkg::*;
@@ -237,7 +237,8 @@ module spectral_frame_buffers
     fft_data <= lanes;
   end
 
-  // X for the difference, a row step of X[xbuf] two cycles after the request
+  // X for the difference, a row step of X[xbuf] two cycles after the request,
+  // registered in the cycle after
   logic               xd_valid_d;
   logic               xd_xbuf_d;
   logic [4:0]         xd_line_d;
@@ -274,8 +275,11 @@ module spectral_frame_buffers
         x_word[u] = x_word[u] | (bank[source] & {128{x_select_q[u][source]}});
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
-      x_data[32*n +: 32] = x_word[lane_block(n)][32*lane_sample(1'b0, n) +: 32];
+      x_data[32*n +: 32] <= x_word[lane_block(n)][32*lane_sample(1'b0, n) +: 32];
     end
   end
 

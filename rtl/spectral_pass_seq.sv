@@ -174,8 +174,8 @@ module spectral_pass_seq
 
   assign fft_valid = in_valid_pipe[2];
 
-  // Output side: X read a cycle before the FFT output, then R writes and
-  // the difference in the cycle of the output
+  // Output side: X read two cycles before the FFT output (below), then R
+  // writes and the difference in the cycle of the output
   logic        out_active;
   logic [INDEX_W-1:0] out_index;
   logic [10:0] out_context;
@@ -196,10 +196,31 @@ module spectral_pass_seq
   );
 
   assign out_pass = out_context[10:9];
-  assign xd_valid = out_active & (out_pass == PASS_I2);
-  assign xd_xbuf = out_context[8];
-  assign xd_line = step_line(1'b0, out_index);
-  assign xd_group = step_group(out_index);
+
+  // X for the difference, read one cycle ahead of the output walk, so that
+  // the frame buffers can register the selected word before the subtraction
+  logic               xread_active;
+  logic [INDEX_W-1:0] xread_index;
+  logic [2:0]         xread_context;
+
+  spectral_pass_stream #(
+    .DELAY     (OUTPUT_DELAY - 1),
+    .CONTEXT_W (3)
+  ) u_xread_stream (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (cmd_valid),
+    .start_context ({cmd_pass, cmd_xbuf}),
+    .waiting       (),
+    .active        (xread_active),
+    .index         (xread_index),
+    .pass_context  (xread_context)
+  );
+
+  assign xd_valid = xread_active & (xread_context[2:1] == PASS_I2);
+  assign xd_xbuf = xread_context[0];
+  assign xd_line = step_line(1'b0, xread_index);
+  assign xd_group = step_group(xread_index);
 
   logic       step_valid;
   logic [1:0] step_pass;
