@@ -9,9 +9,7 @@
     "rtl/cordic_vector_step.sv",
     "rtl/epie_engine.sv",
     "rtl/fft_engine.sv",
-    "rtl/fft_rom64.sv",
     "rtl/fft_twiddle.sv",
-    "rtl/fft_twiddle16.sv",
     "rtl/hub_delay.sv",
     "rtl/hub_fifo.sv",
     "rtl/hub_inlet.sv",

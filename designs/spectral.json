@@ -5,9 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/fft_engine.sv",
-    "rtl/fft_rom64.sv",
     "rtl/fft_twiddle.sv",
-    "rtl/fft_twiddle16.sv",
     "rtl/cordic_lane.sv",
     "rtl/cordic_rotate_step.sv",
     "rtl/cordic_vector_step.sv",
