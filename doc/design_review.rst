@@ -23,7 +23,8 @@ O1    serious   Forward and inverse column work in one buffer   Column work spli
                                                                 passes take even pairs first, so F2's last
                                                                 writes and I1's first reads never share a
                                                                 macro.
-O2    moderate  LANES of 5, 6 or 7 splits frame-buffer words.   LANES is 8 (4 is the only other legal value).   Package constant; synthesis at LANES 8 in runs/       covered
+O2    moderate  LANES of 5, 6 or 7 splits frame-buffer words.   LANES is 4 (8 is the only other legal value).   Package constant; synthesis at LANES 8 and 4, and     covered
+                                                                                                                the bench at 4, in runs/
 O3    moderate  At a sweep boundary the old sweep's last        Every position carries its own factor set and   Bench run ``batch_sweep`` against the model           covered
                 update takes the new step factors.              the update path holds two sets.
 L1    serious   m-2=(0,0), m-1=(0,128), m=(32,0): m waits for   Release when every overlapped scoreboard entry  Murphi models A and B; bench run ``overlap_chain``    covered
@@ -42,9 +43,9 @@ L5    serious   An out-of-range last position leaves its        A dropped positi
                 position of a new batch sees a timing-          position after a last flag is held.
                 dependent probe.
 B1    serious   Tile cells do not fit at 60% and 66%.           Tiles 240 um wide, base sized at 59.5%, SRAM    First synthesis's cell area per level (r01, r09);     covered
-                                                                clocks ahead of their flops, cells counted at   the floorplan derived from it (``spectral`` widened
-                                                                synthesis and as placed.                        to 462.864 um); the floorplan check in both
-                                                                                                                outlines (r09)
+                                                                clocks ahead of their flops, cells counted at   the floorplan derived from it (``spectral`` 410.4 um
+                                                                synthesis and as placed.                        wide at LANES = 4); the floorplan check in both
+                                                                                                                outlines (r09, r11)
 B2    serious   The top tree balanced at partition pins, not    Balance at the registers from the partitions'   Flat timing script across the hierarchy at the slow   open
                 at their registers, costs 300 ps on the         timing views; 75% of the period outside         and fast corners
                 corridor.                                       each partition port.

@@ -20,12 +20,12 @@ west strip        0 to 12                 12       register port logic; clock, r
 ``u_tile0`` (MY)  12 to 252               240      16 SRAMs
 ``u_tile1`` (MY)  264 to 504              240      16 SRAMs
 hub               516 to 580              64       scheduler, crossbars, probe store (4 SRAMs), register file, reset synchronizer
-``u_spectral``    592 to 1,054.848        462.864  FFT, modulus replacement, 24 SRAMs
-``u_tile2`` (R0)  1,066.848 to 1,306.848  240      16 SRAMs
-``u_tile3`` (R0)  1,318.848 to 1,558.848  240      16 SRAMs
+``u_spectral``    592 to 1,002.384        410.4    FFT, modulus replacement, 24 SRAMs
+``u_tile2`` (R0)  1,014.384 to 1,254.384  240      16 SRAMs
+``u_tile3`` (R0)  1,266.384 to 1,506.384  240      16 SRAMs
 ================  ======================  =======  ==============================================================================
 
-The base die is 1,558.848 x 236 um (6.6 to 1). The corridor takes the
+The base die is 1,506.384 x 236 um (6.4 to 1). The corridor takes the
 bottom 28 um over the whole length. Partitions are 204 um tall and stand on
 the corridor, with 12 um channels between them.
 
@@ -40,8 +40,8 @@ south pins do not move.
 Partition sizes
 ===============
 
-The widths come from the first synthesis of the current RTL (``make synth``
-at high effort, slow corner, all three thresholds). We grow the synthesized
+The widths come from the synthesis of the current RTL at LANES = 4
+(``make synth`` at high effort, slow corner, all three thresholds). We grow the synthesized
 standard-cell area by 25% for scan flops, the clock tree and repair, add the
 taps and the macros as placed, and size each partition to 59.5% at most in
 the base outline.
@@ -49,17 +49,18 @@ the base outline.
 ============  =======  =========  =========  ====  ======  =======  ====  ========
 partition     cells    cell area  grown 25%  taps  macros  width    base  revision
 ============  =======  =========  =========  ====  ======  =======  ====  ========
-``obj_tile``  26,155   3,324      4,155      171   22,472  240      54.7  60.3
-``spectral``  140,389  17,725     22,156     317   33,708  462.864  59.5  65.6
+``obj_tile``  25,401   3,272      4,090      171   22,472  240      54.6  60.2
+``spectral``  97,763   12,634     15,792     314   33,708  410.4    59.5  65.6
 ============  =======  =========  =========  ====  ======  =======  ====  ========
 
 Areas are in um2 and utilization in percent. A tile is limited by its
 macros rather than by its cells. Eight SRAMs a row with three 26 um pair
 channels and a pin channel of at least 26 um need 237.8 um, so the tile
-stays 240 um wide at 54.7%. ``spectral`` needs
-(22,156 + 317 + 33,708) / (0.595 x 204) = 462.8 um. We round that up to a
-whole number of 48 nm track pitches (M5 and M6), so that the tiles east of
-it keep their pins on the top's track grid, which gives 462.864 um.
+stays 240 um wide at 54.6%. ``spectral`` needs
+(15,792 + 314 + 33,708) / (0.595 x 204) = 410.4 um, which is a whole
+number of 48 nm track pitches (M5 and M6), so the tiles east of it keep
+their pins on the top's track grid. At LANES = 8 it needed 462.864 um for
+140,389 cells.
 
 Corridor and pins
 =================

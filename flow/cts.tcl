@@ -18,7 +18,7 @@ set cells_before [llength [$block getInsts]]
 proc sram_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
       set pin [$inst findITerm clk]
       if {$pin ne "NULL"} { lappend pins $pin }
     }
@@ -71,58 +71,106 @@ proc arrival {iterm} {
   get_property [get_pins $name] arrival_max_rise
 }
 
-# Nearest tree buffer input that the clock reaches by the given time. A tap
-# next to a standing load keeps the new stub short, since a long one slowed
-# whole branches of the tree.
-proc tree_tap {pin inputs latest} {
+# Mean late arrival (ps) at the flops' clock pins
+proc mean_flop_arrival {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Nearest tree buffer input that the clock reaches between earliest and
+# latest, or failing that the latest one before latest
+proc tree_tap {pin inputs earliest latest} {
   lassign [object_centre $pin] x y
   set best ""
+  set fallback ""
   foreach input $inputs {
-    if {[arrival $input] > $latest} continue
+    set time [arrival $input]
+    if {$time > $latest} continue
     lassign [object_centre $input] tree_x tree_y
     set distance [expr {abs($tree_x - $x) + abs($tree_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$time >= $earliest && ($best eq "" || $distance < $best_distance)} {
       set best $input
       set best_distance $distance
     }
+    if {$fallback eq "" || $time > $fallback_time} {
+      set fallback $input
+      set fallback_time $time
+    }
   }
-  return $best
+  expr {$best ne "" ? $best : $fallback}
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed at the
-# nearest input of a tree buffer that the clock reaches 20 ps ahead of the
-# mean flop. A bare pin on a tree net slowed that net's edge to 150 ps.
-# Taps further up, which would clock the SRAMs early, need long stubs on
-# the trunks, and these delayed the flops under them by 40 to 80 ps.
+# Moves a buffer next to a pin and feeds it from the pin's net
+proc hang_buffer {buffer tap} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [$tap getNet]
+  lassign [object_centre $tap] x y
+  $buffer setLocation [expr {$x + 1000}] $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Each SRAM is clocked by two buffers of its own: a driver placed at a tap
+# on the flops' tree, whose net only sees its input there, and a buffer
+# beside the macro's clock pin. The SRAM must see its edge about 50 ps
+# ahead of the mean flop, so that its inputs hold without delay cells. Taps
+# are chosen from the arrivals of the tree and the branch's own delay, then
+# chosen again once the branches exist and their delay is known.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  if {![[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set latest_tap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 20.0}]
+set mean_arrival [mean_flop_arrival]
+set sram_lead 50.0
+set branch_delay 80.0
 set tree_inputs [root_tree_inputs $clock_net]
-
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set branches {}
 set index 0
 foreach pin $sram_pins {
   set macro [$pin getInst]
-  set tap [tree_tap $pin $tree_inputs $latest_tap]
+  set target [expr {$mean_arrival - $sram_lead - $branch_delay}]
+  set tap [tree_tap $pin $tree_inputs [expr {$target - 30.0}] $target]
+  set driver [odb::dbInst_create $block $driver_master sram_clock_driver_$index]
+  set branch_net [odb::dbNet_create $block sram_clock_branch_$index]
+  $branch_net setSigType CLOCK
+  [$driver findITerm Y] connect $branch_net
+  hang_buffer $driver $tap
+
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$tap getNet]
+  [$buffer findITerm A] connect $branch_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
   lassign [object_centre $pin] x y
   set box [$macro getBBox]
   $buffer setLocation [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 3000 : [$box xMax] + 3000}] $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clock from %s, tapped at %.1f ps" [$macro getName] [[$tap getNet] getName] [arrival $tap]]
+  lappend branches [list $pin $driver]
   incr index
 }
 detailed_placement
+
+# Second choice of taps, from each branch's measured delay
+estimate_parasitics -placement
+foreach branch $branches {
+  lassign $branch pin driver
+  set delay [expr {[arrival $pin] - [arrival [$driver findITerm A]]}]
+  set target [expr {$mean_arrival - $sram_lead - $delay}]
+  hang_buffer $driver [tree_tap $pin $tree_inputs [expr {$target - 20.0}] $target]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach branch $branches {
+  lassign $branch pin driver
+  puts [format "cts: %s clock at %.1f ps, %.1f ps ahead of the mean flop, tapped at %.1f ps" \
+    [[$pin getInst] getName] [arrival $pin] [expr {$mean_arrival - [arrival $pin]}] [arrival [$driver findITerm A]]]
+}
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -139,7 +187,7 @@ report_worst_slack -min
 # Repair
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 
@@ -160,7 +208,7 @@ proc report_tree {} {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} continue
     if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
-      puts [format "tree: SRAM %s arrival %.1f ps" [get_full_name $cell] $arrival]
+      puts [format "tree: macro %s arrival %.1f ps" [get_full_name $cell] $arrival]
       continue
     }
     lappend arrivals $arrival

@@ -1,7 +1,7 @@
 # Engine top: outline, partitions, probe store and pins
 
 # Outline
-set width 1558.848
+set width 1506.384
 set height [dict get {base 236.0 revision 217.1} $outline]
 set corridor 28.0
 set partition_height [dict get {base 204.0 revision 185.1} $outline]
@@ -11,7 +11,7 @@ source $platform/openRoad/make_tracks.tcl
 # Partitions stand on the corridor. The tiles face the hub with their pins,
 # so the western pair is mirrored. The mirrored tiles start at 12.024 and
 # 264.024 um rather than 12 and 264, spectral at 591.984 um, and the eastern
-# tiles 12 um after spectral's east edge at 1054.848 um, which puts every
+# tiles 12 um after spectral's east edge at 1002.384 um, which puts every
 # partition pin on the top's M5 track grid.
 # They are placed through the database, since the rows end 6 nm short of
 # the die's east edge, where the last tile ends.
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $tiles] != 4} { error "[llength $tiles] tiles found, 4 expected" }
-foreach tile [lsort -dictionary -index 0 $tiles] x {12.024 264.024 1066.848 1318.848} orientation {MY MY R0 R0} {
+foreach tile [lsort -dictionary -index 0 $tiles] x {12.024 264.024 1014.384 1266.384} orientation {MY MY R0 R0} {
   place_partition [lindex $tile 1] $x $corridor $orientation
 }
 place_partition $spectral 591.984 $corridor R0
@@ -45,6 +45,9 @@ place_macro -macro_name [sram [format $bank 0]] -location [list $hub_west $corri
 place_macro -macro_name [sram [format $bank 1]] -location [list [expr {$hub_east - 16.72}] $corridor] -orientation R0 -exact
 place_macro -macro_name [sram [format $bank 2]] -location [list $hub_west $north_y] -orientation R180 -exact
 place_macro -macro_name [sram [format $bank 3]] -location [list [expr {$hub_east - 16.72}] $north_y] -orientation MX -exact
+foreach index {0 1 2 3} direction {1 1 -1 -1} {
+  snap_pins_to_tracks [sram [format $bank $index]] M4 $direction
+}
 
 # North pins: amplitudes straight over spectral's own amp_ pins, positions
 # over the hub. Only their y follows the outline.

@@ -43,8 +43,87 @@ proc place_sram_pairs {pairs channels} {
     place_macro -macro_name $east_facing -location [list $x $y] -orientation [expr {$north ? "R180" : "MY"}] -exact
     set x [expr {$x + $width + [lindex $channels $column]}]
     place_macro -macro_name $west_facing -location [list $x $y] -orientation [expr {$north ? "MX" : "R0"}] -exact
+    foreach macro $pair side {east west} {
+      snap_pins_to_tracks $macro M4 [expr {$north ? -1 : 1}]
+      keep_pin_edge_clear $macro $side 3.0
+    }
     incr place
   }
+  keep_channel_mouths_clear [expr {round($height * 1000)}] [expr {round(($core_height - $height) * 1000)}] 3.0
+}
+
+# Soft blockages across the mouth of every channel between macros of a
+# row, depth (um) each way from the row's inner edge. Global routing
+# overflowed where the placer packed cells at the mouths, where the
+# channels' wires turn into the band between the rows.
+proc keep_channel_mouths_clear {south_edge north_edge depth} {
+  set block [ord::get_db_block]
+  set reach [expr {round($depth * 1000)}]
+  foreach edge [list $south_edge $north_edge] {
+    set spans {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box yMin] < $edge + $reach && [$box yMax] > $edge - $reach} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    set x [[$block getCoreArea] xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span left right
+      if {$left > $x} {
+        [odb::dbBlockage_create $block $x [expr {$edge - $reach}] $left [expr {$edge + $reach}]] setSoft
+      }
+      set x [expr {max($x, $right)}]
+    }
+  }
+}
+
+# The placer keeps cells out of a strip of width (um) along a macro's pin
+# edge, reaching 6 um past its ends into the band. Global routing
+# overflowed where cells crowded the mouths of the M4 pins' exits. The
+# blockage is soft, so that taps and repair buffers may still stand there.
+proc keep_pin_edge_clear {name side width} {
+  set block [ord::get_db_block]
+  set box [[$block findInst $name] getBBox]
+  set core [$block getCoreArea]
+  set margin [expr {round($width * 1000)}]
+  set bottom [expr {max([$core yMin], [$box yMin] - 6000)}]
+  set top [expr {min([$core yMax], [$box yMax] + 6000)}]
+  if {$side eq "east"} {
+    set blockage [odb::dbBlockage_create $block [$box xMax] $bottom [expr {[$box xMax] + $margin}] $top]
+  } else {
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] $bottom [$box xMin] $top]
+  }
+  $blockage setSoft
+}
+
+# Moves a macro in y, down for direction -1 and up for 1, until its signal
+# pins lie on the layer's tracks. A core height that is not a whole number
+# of track pitches otherwise leaves a flipped row's pins between tracks,
+# where the router finds no access point.
+proc snap_pins_to_tracks {name layer direction} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [$grid getGridPatternY 0] origin count pitch
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend offsets [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) % $pitch}]
+  }
+  set offsets [lsort -unique -integer $offsets]
+  if {[llength $offsets] != 1} { error "$name: pins at [llength $offsets] offsets from the $layer tracks" }
+  set offset [lindex $offsets 0]
+  if {$offset == 0} return
+  lassign [$inst getLocation] x y
+  set shift [expr {$direction < 0 ? -$offset : $pitch - $offset}]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $shift}]
+  $inst setPlacementStatus $status
+  puts [format "floorplan: %s moved %d nm onto the %s tracks" $name $shift $layer]
 }
 
 # Keeps the registers behind the ports, and the buffers and inverters

@@ -54,6 +54,7 @@ STAGE_DIR := $(LEVEL_DIR)/$(OUTLINE)
 NETLIST := $(LEVEL_DIR)/synth.v
 BLOCK_LEFS := $(if $(filter epie_engine,$(LEVEL)),$(foreach block,$(PARTITIONS),build/$(block)/$(OUTLINE)/$(block).lef))
 BLOCK_LIBS := $(if $(filter epie_engine,$(LEVEL)),$(foreach block,$(PARTITIONS),build/$(block)/$(OUTLINE)/$(block)_slow.lib))
+BLOCK_FAST_LIBS := $(BLOCK_LIBS:_slow.lib=_fast.lib)
 
 export LEVEL OUTLINE THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export BLOCK_LEFS BLOCK_LIBS DONT_USE_CELLS SDC_FILE STAGE_DIR NETLIST
@@ -64,7 +65,7 @@ PLACE_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
 export PLACE_REPAIR_HOOK PLACE_OPTIONS_HOOK
 
-.PHONY: synth floorplan pdn place abstract check-floorplan images place-all equiv-synth equiv-place doc-images doc-image FORCE
+.PHONY: synth floorplan pdn place abstract check-floorplan images place-all equiv-synth equiv-place equiv-final doc-images doc-image FORCE
 
 synth: $(NETLIST)
 floorplan: $(STAGE_DIR)/floorplan.odb
@@ -123,10 +124,12 @@ $(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.inputs
 	@echo "$* of $(LEVEL), $(OUTLINE) outline"
 	@$(PNR_RUN) flow/$*.tcl > $(STAGE_DIR)/$*.log 2>&1 || (tail -30 $(STAGE_DIR)/$*.log; exit 1)
 
-# Outline, pins, supply pins and a timing model of a placed partition, for
-# the top
-$(STAGE_DIR)/abstract.inputs: $(STAGE_DIR)/place.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/abstract.tcl FORCE
-	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS TYPICAL_LIBS)
+# Outline, pins, supply pins and a timing model of a routed partition, for
+# the top. CI's revision pass takes them from placement.
+ABSTRACT_STAGE ?= final
+export ABSTRACT_STAGE
+$(STAGE_DIR)/abstract.inputs: $(STAGE_DIR)/$(ABSTRACT_STAGE).odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/abstract.tcl FORCE
+	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS TYPICAL_LIBS ABSTRACT_STAGE)
 
 $(STAGE_DIR)/$(LEVEL).lef: $(STAGE_DIR)/abstract.inputs
 	@echo "abstract of $(LEVEL), $(OUTLINE) outline"
@@ -139,6 +142,8 @@ $(STAGE_DIR)/$(LEVEL).lef: $(STAGE_DIR)/abstract.inputs
 ifeq ($(LEVEL),epie_engine)
 $(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/$(block).lef: FORCE ; $$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) abstract LEVEL=$(block) OUTLINE=$(OUTLINE)))
 $(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/$(block)_slow.lib: build/$(block)/$(OUTLINE)/$(block).lef))
+$(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/$(block)_fast.lib: build/$(block)/$(OUTLINE)/$(block).lef))
+$(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/final.gds: FORCE ; $$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) gds LEVEL=$(block) OUTLINE=$(OUTLINE)))
 endif
 
 # Floorplan and scan targets of the placed design
@@ -173,6 +178,10 @@ $(STAGE_DIR)/place.v: $(STAGE_DIR)/place.odb
 equiv-place: $(STAGE_DIR)/place.v
 	@echo "equivalence of $(LEVEL), placed netlist, $(OUTLINE) outline"
 	@$(EQUIV_SETTINGS) $(EQUIV_RUN) $(LEVEL) $(STAGE_DIR)/place.v $(STAGE_DIR)/equiv scan
+
+equiv-final: $(STAGE_DIR)/final.v
+	@echo "equivalence of $(LEVEL), final netlist, $(OUTLINE) outline"
+	@$(EQUIV_SETTINGS) $(EQUIV_RUN) $(LEVEL) $(STAGE_DIR)/final.v $(STAGE_DIR)/equiv_final scan
 
 # Pictures for the documents, from the placed layouts
 doc-images:

@@ -21,3 +21,8 @@ place_sram_pairs $pairs [list [expr {$core_width - 8 * 16.72 - 3 * $channel}] $c
 
 # Pins on the south edge under the first pin channel, at the hub end
 place_edge_pins [sorted_ports *] south M5 17.12 0.096
+
+# The up_ port registers stand next to their pins in the first channel,
+# clear of the macros' pin edges. Left to the placer, some stood far
+# enough away that their output buffers alone took 100 ps.
+set port_register_boxes {up_* {20.0 0 41.5 15.0}}

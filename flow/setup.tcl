@@ -12,11 +12,25 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
   read_lef $lef
 }
-# The slow corner, unless a stage asks for another
+# The slow corner, unless a stage asks for another or for several. The
+# partitions' views are named by corner, the SRAM has a typical view only.
+proc corner_libs {corner} {
+  set block_libs [lmap lib $::env(BLOCK_LIBS) { regsub {_slow\.lib$} $lib _$corner.lib }]
+  concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS) $block_libs
+}
 set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "slow"}]
-set cell_libs $::env([string toupper $corner]_LIBS)
-foreach lib [concat $cell_libs $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
-  read_liberty $lib
+set corners [expr {[info exists ::env(STAGE_CORNERS)] ? $::env(STAGE_CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib [corner_libs $name] {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -24,7 +38,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Reads the last stage's database and the level's constraints.
 proc open_stage {stage} {
   read_db $::stage_dir/$stage.odb
+  if {$stage in {cts route droute eco final}} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
   set_routing_layers -signal $::env(ROUTING_LAYERS)
 }

@@ -3,7 +3,7 @@
 # Outline. The partition stands at 591.984 um in the top and its width is a
 # whole number of M5 and M6 track pitches (48 nm), so that the tiles east of
 # it keep their pins on the top's track grid.
-set width 462.864
+set width 410.400
 set height [dict get {base 204.0 revision 185.1} $outline]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -38,8 +38,8 @@ place_edge_pins [sorted_ports {df_* scan_out*}] south M5 $second 0.096
 # Port registers stand next to their pins, clear of the macros' halo: the
 # command and reset registers in the first channel, the difference
 # registers in the second and the amplitude registers under the north pins.
-# The 271 exit-wave registers are left to the placer, because held in the
-# first channel beside their pins they missed by up to 19 ps.
+# The exit-wave registers are left to the placer. Held in the first channel
+# beside their pins, the 271 of them at eight lanes missed by up to 19 ps.
 set core_height [expr {[[[ord::get_db_block] getCoreArea] yMax] / 1000.0}]
 set first_channel 16.72
 set second_channel [expr {3 * 16.72 + $channel}]

@@ -24,11 +24,11 @@ PARTITION_PLACES = [
     ("obj_tile", 12.0, "FN"),
     ("obj_tile", 264.0, "FN"),
     ("spectral", 592.0, "N"),
-    ("obj_tile", 1066.848, "N"),
-    ("obj_tile", 1318.848, "N"),
+    ("obj_tile", 1014.384, "N"),
+    ("obj_tile", 1266.384, "N"),
 ]
 HUB_X = (516.0, 580.0)
-SPECTRAL_X = (592.0, 1054.848)
+SPECTRAL_X = (592.0, 1002.384)
 
 
 def read_lef(paths):

@@ -1,0 +1,42 @@
+# Timing ECO on the routed database: repair on extracted parasitics, with
+# incremental routing of what the repair changed
+
+source flow/setup.tcl
+open_stage droute
+set_wire_rc -clock -layer M5
+
+# Extraction reaches the timer through a SPEF, as in OpenROAD
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::stage_dir/eco.spef
+  read_spef $::stage_dir/eco.spef
+}
+
+extract
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair, with the new and resized cells legalized among the routed ones
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 5
+if {[limit_slvt 0.33 20] > 0} {
+  repair_timing -setup -skip_last_gasp
+}
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion
+
+set start [clock seconds]
+detailed_route -output_drc $stage_dir/eco_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] -verbose 1
+puts "eco: detailed route [expr {[clock seconds] - $start}] s"
+
+extract
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_stage eco
+save_stage eco

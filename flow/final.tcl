@@ -1,0 +1,33 @@
+# Fill, extraction and the level's final views
+
+source flow/setup.tcl
+open_stage eco
+
+# Every free site gets a filler, as the deck wants full rows. A gap takes
+# a filler of its neighbours' threshold, so each has its own set.
+set fillers {}
+foreach threshold {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$threshold
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+write_db $stage_dir/final.odb
+write_def $stage_dir/final.def
+write_verilog $stage_dir/final.v
+write_verilog -include_pwr_gnd $stage_dir/final_pg.v
+
+# Timing on extracted parasitics, at the slow corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/final.spef
+read_spef $stage_dir/final.spef
+set_propagated_clock [all_clocks]
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max
+report_checks -path_delay min
+report_stage final
