@@ -141,7 +141,9 @@ foreach pin $sram_pins {
   [$driver findITerm Y] connect $branch_net
   hang_buffer $driver $tap
 
-  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$index]
+  # An instance never shares its net's name, which a SPEF reader can take
+  # for the other.
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $branch_net

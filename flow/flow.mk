@@ -3,7 +3,13 @@
 
 LEVEL ?= obj_tile
 OUTLINE ?= base
-THREADS ?= 8
+
+# Threads of each level's runs, pinned so that a run repeats exactly: a
+# tile and spectral run side by side in 12 of the 15 cores.
+LEVEL_THREADS_obj_tile := 4
+LEVEL_THREADS_spectral := 8
+LEVEL_THREADS_epie_engine := 8
+THREADS ?= $(LEVEL_THREADS_$(LEVEL))
 LEVELS := obj_tile spectral epie_engine
 OUTLINES := base revision
 
@@ -134,16 +140,17 @@ $(STAGE_DIR)/abstract.inputs: $(STAGE_DIR)/$(ABSTRACT_STAGE).odb $(SDC_FILE) $(C
 $(STAGE_DIR)/$(LEVEL).lef: $(STAGE_DIR)/abstract.inputs
 	@echo "abstract of $(LEVEL), $(OUTLINE) outline"
 	@for corner in slow fast typical; do \
-	  LIB_CORNER=$$corner $(PNR_RUN) flow/abstract.tcl > $(STAGE_DIR)/abstract_$$corner.log 2>&1 || \
+	  STAGE_CORNERS= LIB_CORNER=$$corner $(PNR_RUN) flow/abstract.tcl > $(STAGE_DIR)/abstract_$$corner.log 2>&1 || \
 	    { tail -30 $(STAGE_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
 
-# At the top, the partitions' abstracts are made first
+# At the top, the partitions' abstracts are made first, each with its own
+# threads and without the stage's corners
 ifeq ($(LEVEL),epie_engine)
-$(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/$(block).lef: FORCE ; $$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) abstract LEVEL=$(block) OUTLINE=$(OUTLINE)))
+$(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/$(block).lef: FORCE ; env -u STAGE_CORNERS $$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) abstract LEVEL=$(block) OUTLINE=$(OUTLINE) THREADS=$(LEVEL_THREADS_$(block))))
 $(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/$(block)_slow.lib: build/$(block)/$(OUTLINE)/$(block).lef))
 $(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/$(block)_fast.lib: build/$(block)/$(OUTLINE)/$(block).lef))
-$(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/final.gds: FORCE ; $$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) gds LEVEL=$(block) OUTLINE=$(OUTLINE)))
+$(foreach block,$(PARTITIONS),$(eval build/$(block)/$(OUTLINE)/final.gds: FORCE ; env -u STAGE_CORNERS $$(MAKE) -f $$(firstword $$(MAKEFILE_LIST)) gds LEVEL=$(block) OUTLINE=$(OUTLINE) THREADS=$(LEVEL_THREADS_$(block))))
 endif
 
 # Floorplan and scan targets of the placed design

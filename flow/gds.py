@@ -19,6 +19,31 @@ def layer_map(lyt):
     raise SystemExit(f"{lyt}: no layer map for LEF and DEF")
 
 
+def import_cell(layout, library, source, imported):
+    """Copies a cell of another layout into the one of its name, with its
+    shapes and its instances, whose cells are brought along the same way.
+    A cell that already has contents is kept as it is."""
+    if source.name in imported:
+        return imported[source.name]
+    target = layout.cell(source.name)
+    if target is None:
+        target = layout.create_cell(source.name)
+    imported[source.name] = target.cell_index()
+    if not target.is_empty():
+        return target.cell_index()
+    scale = db.ICplxTrans(library.dbu / layout.dbu)
+    layers = db.LayerMapping()
+    layers.create_full(layout, library)
+    for source_layer, target_layer in layers.table().items():
+        target.shapes(target_layer).insert(source.shapes(source_layer), scale)
+    for instance in source.each_inst():
+        array = instance.cell_inst.dup()
+        array.transform(scale)
+        array.cell_index = import_cell(layout, library, library.cell(instance.cell_index), imported)
+        target.insert(array)
+    return target.cell_index()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -28,14 +53,15 @@ def main():
     parser.add_argument("--gds", nargs="+", required=True)
     args = parser.parse_args()
 
-    # Names of the cells that have a layout, and the finest unit among them
-    names = set()
-    unit = 0.001
+    # Layouts of cells and partitions
+    libraries = []
     for path in args.gds:
         library = db.Layout()
         library.read(path)
-        names.update(cell.name for cell in library.each_cell())
-        unit = min(unit, library.dbu)
+        libraries.append(library)
+    # The GDS keeps the database's unit of 1 nm, which sign-off compares it
+    # in; the cells' layouts are drawn at 0.25 nm and are scaled into it.
+    unit = 0.001
 
     # The DEF with every macro as its LEF view
     config = db.LEFDEFReaderConfiguration()
@@ -56,21 +82,21 @@ def main():
     layout.read(args.def_file, options)
     top = layout.top_cell()
 
-    # Cells with a layout lose their LEF view and take the layout, read into
-    # the same cells by name. The SRAMs have none and keep their LEF view.
+    # Each macro that a file holds gives up its LEF view for the first such
+    # layout, with the cells below it matched by name. The SRAMs have no
+    # layout and keep their LEF view.
+    sources = {}
+    for library in libraries:
+        for cell in library.each_cell():
+            sources.setdefault(cell.name, (library, cell))
+    imported = {}
     replaced = 0
-    for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and cell.name in names:
+    for cell in list(layout.each_cell()):
+        if cell.cell_index() != top.cell_index() and cell.name in sources:
             cell.clear()
+            import_cell(layout, *sources[cell.name], imported)
             replaced += 1
-    for path in args.gds:
-        layout.read(path)
     print(f"gds: {replaced} cells take their layout")
-
-    # Library cells that the design does not use
-    for cell in layout.top_cells():
-        if cell.cell_index() != top.cell_index():
-            layout.prune_cell(cell.cell_index(), -1)
 
     # Every instance must have come from a layout or a LEF view
     empty = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()
