@@ -207,6 +207,18 @@ module epie_tb;
   int unsigned cycle_budget;
   string       phase;
 
+  // Both resets fall 0.1 ns after time 0, ahead of the first clock edge, so
+  // that the reset synchronizers see a falling edge and assert at once.
+  // Held only from the first falling clock edge, they let the first rising
+  // edge see a randomly initialized design with its synchronizers released.
+  initial begin
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
+
   // Clocks
   real clk_period_ns;
 
