@@ -83,27 +83,24 @@ proc mean_flop_arrival {} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# Nearest tree buffer input that the clock reaches between earliest and
-# latest, or failing that the latest one before latest
-proc tree_tap {pin inputs earliest latest} {
+# Tree buffer input for a branch to a pin: of those that the clock reaches
+# by latest, the one that costs least in time missed and in wire to the
+# pin, at 0.4 ps a micron. The nearest in space alone took a trunk buffer
+# 380 ps early, and the latest in time alone one far across the die.
+proc tree_tap {pin inputs latest} {
   lassign [object_centre $pin] x y
   set best ""
-  set fallback ""
   foreach input $inputs {
     set time [arrival $input]
     if {$time > $latest} continue
     lassign [object_centre $input] tree_x tree_y
-    set distance [expr {abs($tree_x - $x) + abs($tree_y - $y)}]
-    if {$time >= $earliest && ($best eq "" || $distance < $best_distance)} {
+    set cost [expr {$latest - $time + 0.4e-3 * (abs($tree_x - $x) + abs($tree_y - $y))}]
+    if {$best eq "" || $cost < $best_cost} {
       set best $input
-      set best_distance $distance
-    }
-    if {$fallback eq "" || $time > $fallback_time} {
-      set fallback $input
-      set fallback_time $time
+      set best_cost $cost
     }
   }
-  expr {$best ne "" ? $best : $fallback}
+  return $best
 }
 
 # Moves a buffer next to a pin and feeds it from the pin's net
@@ -127,14 +124,14 @@ set mean_arrival [mean_flop_arrival]
 set sram_lead 50.0
 set branch_delay 80.0
 set tree_inputs [root_tree_inputs $clock_net]
-set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set driver_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set branches {}
 set index 0
 foreach pin $sram_pins {
   set macro [$pin getInst]
   set target [expr {$mean_arrival - $sram_lead - $branch_delay}]
-  set tap [tree_tap $pin $tree_inputs [expr {$target - 30.0}] $target]
+  set tap [tree_tap $pin $tree_inputs $target]
   set driver [odb::dbInst_create $block $driver_master sram_clock_driver_$index]
   set branch_net [odb::dbNet_create $block sram_clock_branch_$index]
   $branch_net setSigType CLOCK
@@ -164,7 +161,7 @@ foreach branch $branches {
   lassign $branch pin driver
   set delay [expr {[arrival $pin] - [arrival [$driver findITerm A]]}]
   set target [expr {$mean_arrival - $sram_lead - $delay}]
-  hang_buffer $driver [tree_tap $pin $tree_inputs [expr {$target - 20.0}] $target]
+  hang_buffer $driver [tree_tap $pin $tree_inputs $target]
 }
 detailed_placement
 estimate_parasitics -placement

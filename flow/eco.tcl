@@ -19,11 +19,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair, with the new and resized cells legalized among the routed ones
-# A margin of 5 ps each way, as sign-off's own extraction read a tile's
-# port paths 4 ps worse than this one.
+# Repair, with the new and resized cells legalized among the routed ones.
+# Setup takes 10 ps of margin and hold 5, as sign-off's own extraction read
+# a tile's port paths 4 to 9 ps worse than this one.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 5
 if {[limit_slvt 0.33 20] > 0} {
   repair_timing -setup -skip_last_gasp

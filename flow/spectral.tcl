@@ -29,11 +29,13 @@ set channel [expr {($core_width - 12 * 16.72) / 6}]
 place_sram_pairs $pairs [lrepeat 6 $channel]
 
 # Hub pins on the south edge: exit wave, commands and test in the first
-# channel, differences and scan outputs in the second
+# channel, differences and scan outputs in the second. They stand on every
+# second M5 track, since on every track the top's corridor overflowed
+# under them.
 set first [expr {16.72 + 0.4}]
 set second [expr {3 * 16.72 + $channel + 0.4}]
-place_edge_pins [sorted_ports {cfg_* clk ew_* rst_n scan_en scan_in* test_mode}] south M5 $first 0.096
-place_edge_pins [sorted_ports {df_* scan_out*}] south M5 $second 0.096
+place_edge_pins [sorted_ports {cfg_* clk ew_* rst_n scan_en scan_in* test_mode}] south M5 $first 0.192
+place_edge_pins [sorted_ports {df_* scan_out*}] south M5 $second 0.192
 
 # Port registers stand next to their pins, clear of the macros' halo: the
 # command and reset registers in the first channel, the difference

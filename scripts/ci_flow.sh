@@ -1,68 +1,78 @@
 #!/usr/bin/env bash
-# Every level through placement, held to the floorplan checks, early
-# sign-off and equivalence
+# Every level through detailed routing in the base outline and through
+# placement in the revision, held to the floorplan checks, early sign-off,
+# router DRC, slack, scan shift and equivalence
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
 OUTLINES=${CI_OUTLINES:-base revision}
-LEVELS="obj_tile spectral epie_engine"
 mkdir -p build/ci
-rows=()
-failed=0
 started=$SECONDS
 
-# Runs one step with its output in build/ci/NAME.log, and keeps a row of
-# the summary: name, result, seconds and a note
+# Runs one step of a chain with its output in build/ci/NAME.log, and keeps
+# a row of the summary in the chain's rows file: name, result, seconds and
+# a note. A chain stops at its first failure.
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
-  echo "=== $name"
+  note=
   if "$@" > "$log" 2>&1; then
     result=pass
   else
     result=FAIL
-    failed=$((failed + 1))
-    tail -20 "$log"
+    tail -20 "$log" > "build/ci/$name.tail"
   fi
-  rows+=("$(printf '%-34s %-5s %6d  %s' "$name" "$result" $((SECONDS - start)) "${note:-}")")
-  note=
+  printf '%-34s %-5s %6d  %s\n' "$name" "$result" $((SECONDS - start)) "${note:-}" >> "$rows"
+  [[ $result == pass ]]
 }
 
 summary_value() {
   awk -v key="$2" '$1 == key { print $2 }' "$1"
 }
 
-# Negative setup slack after placement fails unless signoff/pending lists
-# it under LEVEL-place-setup or LEVEL-OUTLINE-place-setup.
-placement_slack() {
-  local level=$1
-  local outline=$2
-  local summary=build/$level/$outline/place.summary
+# A miss is allowed only where signoff/pending lists it under
+# LEVEL-STAGE-CHECK or LEVEL-OUTLINE-STAGE-CHECK.
+pending() {
+  grep -Eq "^($1|$1-$2)-$3-$4([[:space:]]|$)" signoff/pending 2>/dev/null
+}
+
+# Setup and hold slack of a stage, from its summary
+stage_slack() {
+  local level=$1 outline=$2 stage=$3
+  local summary=build/$level/$outline/$stage.summary
   cat "$summary" || return 1
-  local wns
-  wns=$(summary_value "$summary" setup_wns_ps)
-  note="WNS $wns ps, TNS $(summary_value "$summary" setup_tns_ps) ps, $(summary_value "$summary" utilization_pct)%"
+  local setup hold status=0
+  setup=$(summary_value "$summary" setup_wns_ps)
+  hold=$(summary_value "$summary" hold_wns_ps)
+  [[ -n $setup && -n $hold ]] || { echo "no slack in $summary"; return 1; }
+  note="setup $setup ps, hold $hold ps, $(summary_value "$summary" utilization_pct)%"
   note+=", SLVT $(summary_value "$summary" share_slvt_pct)%"
-  if awk -v wns="$wns" 'BEGIN { exit !(wns >= 0) }'; then
-    return 0
+  if ! awk -v wns="$setup" 'BEGIN { exit !(wns >= 0) }'; then
+    if pending "$level" "$outline" "$stage" setup; then note+=" (setup pending)"; else status=1; fi
   fi
-  if grep -Eq "^($level|$level-$outline)-place-setup([[:space:]]|$)" signoff/pending 2>/dev/null; then
-    note+=" (pending)"
-    return 0
+  if ! awk -v wns="$hold" 'BEGIN { exit !(wns >= 0) }'; then
+    if pending "$level" "$outline" "$stage" hold; then note+=" (hold pending)"; else status=1; fi
   fi
-  echo "setup slack $wns ps after placement, not in signoff/pending"
-  return 1
+  return $status
+}
+
+# The router's violations, counted from its report
+router_drc() {
+  local level=$1 outline=$2
+  local report=build/$level/$outline/droute_drc.rpt
+  [[ -f $report ]] || { echo "no report $report"; return 1; }
+  local count
+  count=$(grep -c "violation type" "$report")
+  note="$count violations"
+  [[ $count -eq 0 ]] || pending "$level" "$outline" droute drc
 }
 
 # Early sign-off must end in PARTIAL
 early_signoff() {
-  local level=$1
-  local outline=$2
-  local out=build/signoff/early-$level
-  [[ $outline == base ]] || out+=-$outline
+  local level=$1 outline=$2
+  local out=build/signoff/early-$level-$outline
   local output
   output=$(signoff run signoff/$level.toml -D outline=$outline --early build/$level/$outline/place.def --out "$out")
   local status=$?
@@ -84,35 +94,79 @@ floorplan_check() {
 
 equivalence() {
   local output
-  output=$(make "$@" THREADS=$THREADS)
+  output=$(make "$@")
   local status=$?
   echo "$output"
   note=$(sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' <<< "$output" | tail -1)
   return $status
 }
 
+scan_shift() {
+  make scan-shift LEVEL=$1 OUTLINE=$2 NETLIST=build/$1/$2/final.v || return 1
+  note=$(grep -h "^result\|^chains" build/dft/scan_shift_$1_$2_final.summary 2>/dev/null | tr '\n' ' ')
+}
+
 synthesis() {
-  make synth LEVEL=$1 THREADS=$THREADS || return 1
+  make synth LEVEL=$1 || return 1
   note="$(summary_value build/$1/synth.summary cells) cells"
 }
 
-for level in $LEVELS; do
-  step "synth-$level" synthesis $level
+# One level and outline: placement and its checks, then, when routed, the
+# clock tree, routing, final views, GDS and their checks
+chain() {
+  local level=$1 outline=$2 routed=$3
+  local id=$level-$outline
+  rows=build/ci/$id.rows
+  : > "$rows"
+  local make_options="LEVEL=$level OUTLINE=$outline"
+  [[ $routed == 1 ]] || make_options+=" ABSTRACT_STAGE=place"
+  step "place-$id" make place $make_options &&
+  step "slack-place-$id" stage_slack $level $outline place &&
+  step "floorplan-$id" floorplan_check $level $outline &&
+  step "early-$id" early_signoff $level $outline || return 1
+  if [[ $routed != 1 ]]; then
+    step "equiv-place-$id" equivalence equiv-place $make_options
+    return
+  fi
+  step "route-$id" make droute $make_options &&
+  step "drc-$id" router_drc $level $outline &&
+  step "final-$id" make final gds $make_options &&
+  step "slack-final-$id" stage_slack $level $outline final &&
+  step "scan-shift-$id" scan_shift $level $outline &&
+  step "equiv-final-$id" equivalence equiv-final $make_options
+}
+
+# Synthesis of each level and its equivalence, one after the other
+rows=build/ci/synth.rows
+: > "$rows"
+for level in obj_tile spectral epie_engine; do
+  step "synth-$level" synthesis $level &&
   step "equiv-synth-$level" equivalence equiv-synth LEVEL=$level
 done
 
-for outline in $OUTLINES; do
-  for level in $LEVELS; do
-    step "place-$level-$outline" make place LEVEL=$level OUTLINE=$outline THREADS=$THREADS
-    step "slack-$level-$outline" placement_slack $level $outline
-    step "floorplan-$level-$outline" floorplan_check $level $outline
-    step "early-$level-$outline" early_signoff $level $outline
-    step "equiv-place-$level-$outline" equivalence equiv-place LEVEL=$level OUTLINE=$outline
-  done
-done
+# Partitions side by side with their own thread counts (flow/flow.mk), then
+# the top beside the revision. The revision's partitions are only placed,
+# so its top is placed on their placed views.
+chain obj_tile base 1 &
+chain spectral base 1 &
+wait
+chain epie_engine base 1 &
+if [[ $OUTLINES == *revision* ]]; then
+  ( chain obj_tile revision 0
+    chain spectral revision 0
+    chain epie_engine revision 0 ) &
+fi
+wait
 
 echo
 printf '%-34s %-5s %6s  %s\n' step result s note
-printf '%s\n' "${rows[@]}"
+cat build/ci/synth.rows build/ci/*-base.rows
+[[ $OUTLINES == *revision* ]] && cat build/ci/*-revision.rows
+for tail in build/ci/*.tail; do
+  [[ -f $tail ]] || continue
+  echo "--- $(basename "$tail" .tail)"
+  cat "$tail"
+done
+failed=$(cat build/ci/*.rows | grep -c " FAIL ")
 echo "total $((SECONDS - started)) s, $failed failed"
 [[ $failed -eq 0 ]]
