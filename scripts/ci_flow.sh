@@ -58,15 +58,30 @@ stage_slack() {
   return $status
 }
 
-# The router's violations, counted from its report
+# The router's violations after the ECO, counted from its report
 router_drc() {
   local level=$1 outline=$2
-  local report=build/$level/$outline/droute_drc.rpt
+  local report=build/$level/$outline/eco_drc.rpt
   [[ -f $report ]] || { echo "no report $report"; return 1; }
   local count
   count=$(grep -c "violation type" "$report")
   note="$count violations"
-  [[ $count -eq 0 ]] || pending "$level" "$outline" droute drc
+  [[ $count -eq 0 ]] && return 0
+  pending "$level" "$outline" eco drc && note+=" (pending)"
+}
+
+# Global and detailed routing, the ECO included. A level whose global
+# route still overflows goes no further, which passes only where
+# signoff/pending lists that overflow.
+unrouted=0
+routing() {
+  local level=$1 outline=$2
+  shift 2
+  make eco "$@" && return 0
+  grep -q "global route overflows" build/$level/$outline/route.log 2>/dev/null || return 1
+  pending "$level" "$outline" route overflow || return 1
+  note="global route overflows (pending), not routed in detail"
+  unrouted=1
 }
 
 # Early sign-off must end in PARTIAL
@@ -128,7 +143,9 @@ chain() {
     step "equiv-place-$id" equivalence equiv-place $make_options
     return
   fi
-  step "route-$id" make droute $make_options &&
+  unrouted=0
+  step "route-$id" routing $level $outline $make_options || return 1
+  [[ $unrouted == 0 ]] || return 0
   step "drc-$id" router_drc $level $outline &&
   step "final-$id" make final gds $make_options &&
   step "slack-final-$id" stage_slack $level $outline final &&
