@@ -32,6 +32,10 @@ r09     spectral     revision  placement  -10.6     -54.8      0          -     
 r09     epie_engine  base      placement  0         0          0          -         -      8,243        54,355
 r09     epie_engine  revision  placement  0         0          0          -         -      8,178        53,771
 r10     obj_tile     base      groute     -40.6     -666       -36.8      43 edges  -      -            34,247
+r11     spectral     -         synthesis  +0.1      -          -          -         -      12,634       97,763
+r11     obj_tile     base      final      0         0          0          0         0      -            34,135
+r11     spectral     base      final      -39.2     -397       0          0         2      -            114,065
+r11     epie_engine  base      groute     -226.7    -          -7.1       3 edges   -      -            57,777
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the
@@ -53,4 +57,5 @@ r07   ``r07_mutants.rst``               mutant bars pass; four survivors to answ
 r08   ``r08_mutants_retest.rst``        two survivors caught by widened cases; two listed
 r09   ``r09_refloorplan.rst``           spectral 462.864 um wide, die 1,558.848 um; every level placed
 r10   ``r10_tile_clock_tree.rst``       port hold window, SRAM clock lead and the north SRAM row's track grid
+r11   ``r11_first_routed_pass.rst``     LANES = 4; both partitions routed to GDS; ECO on extracted parasitics
 ====  ================================  ===========================================================

@@ -34,41 +34,34 @@ commit 382b22c). CI repeats the bench, mutant, placement, floorplan, early sign-
 
 ## What is closed and what is open
 
-Closed: the specification with its review table, the bit-accurate
-reference model and its cases, the full RTL at LANES = 8, the Murphi models
-of the scheduler, the self-checking testbench (all ten runs pass, mutant
-bars pass with two listed survivors), constraints for both modes, and every
-level synthesized and placed in both outlines on the re-derived floorplan,
-with the floorplan checks, early sign-off and equivalence of every placed
-netlist passing.
+Figures in this section come from run r11 (commits b03d42b to f718bc2).
+The engine now has four lanes: at eight, `spectral` was about 140,000
+cells, beyond what the sign-off command judges in one level on this
+machine. A position takes 4,096 cycles (4,096 x 4 = 16,384), and the bench
+passes all eleven runs at the release latency of 13 cycles.
 
-Open, and listed in `signoff/pending` where a run shows a miss:
+Closed: the specification with its review table, the reference model, the
+RTL at LANES = 4, the Murphi models, the testbench, constraints, the flow
+from synthesis to GDS (clock tree with the SRAMs on branches of the
+register tree, global and detailed routing, a timing ECO on extracted
+parasitics, fill, final views and the per-corner partition views), the
+scan shift simulation, the four-state reset check, the revision pin check
+and the flat timing script. `obj_tile` routes with no overflow and no
+router violation and meets setup and hold in the flow's own extraction.
 
-- The design is **not signed off**. Only a trial clock tree and global
-  route of one tile exists (r10); no level is routed in detail or has a
-  GDS, so no whole sign-off has run, and the hand-off views (GDS, LEF,
-  Liberty, netlist, SPEF, SDC) and the revised north pin list are not
-  delivered.
-- The tile trial (r10) found three problems for the full pass: hold at the
-  partition ports has a window of only 17 ps under the present budgets and
-  derates, the SRAM clocks arrive after their flops instead of 50 ps ahead,
-  and the north SRAM row of a tile sits off the M4 track grid, so detailed
-  routing cannot reach its pins.
-- `spectral` misses setup by 10.6 ps after placement in the revised outline
-  (input ports into their pin registers).
-- Several FFT and CORDIC paths pass with 3 to 10 ps at placement; they need
-  another pipeline stage before the clock tree and routing take that
-  margin (r09).
-- `spectral` is 140,389 cells at synthesis, twice its plan and above the
-  roughly 110,000 cells that the sign-off command handles in one level on
-  this machine (r01, r05). Its whole sign-off may not fit.
-- The farthest tile pin is 779 um from the hub, and the worst hub-to-tile
-  path meets with ideal clocks by less than the OCV on the unshared clock
-  (r09).
-- Review findings B2 (flat timing), B3 (top IR drop), B4 (reset port
-  timing) and case R2 (published port clock arrival) wait for layouts with
-  a clock tree; the scan shift simulation through every chain and the
-  four-state reset check at each partition are not written yet.
+Open (every miss is in `signoff/pending` with its figure):
+
+- The design is **not signed off**. The tile's whole sign-off run ends
+  FAIL: setup -4.1 ps on input ports, 1.61% static drop at the SRAM clock
+  drivers, two DRC rules beside the SRAM pins, and gate-level runs that
+  stopped before reset (a bench fault, fixed since, not yet re-run).
+- `spectral` ends at -39.2 ps after the ECO with 2 router violations; its
+  sign-off run must be repeated.
+- The top is placed and its clock tree built (about 1 ns of insertion,
+  balanced to the partitions' views), but global route overflows on 3
+  edges under `spectral`'s pins, so it is not routed in detail.
+- No level of the revised outline has been taken past placement.
+- Review findings B2, B3 and B4 and case R2 wait for a routed top.
 
 ## Building and testing
 
@@ -89,7 +82,7 @@ it a link to a scratch folder before the first build.
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model` | Murphi models of the scheduler (not in CI) |
 | `make place LEVEL=obj_tile OUTLINE=base` | synthesis and the flow through placement of one level |
-| `make cts route LEVEL=obj_tile OUTLINE=base` | clock tree and global route of a placed level (trial) |
+| `make gds abstract LEVEL=obj_tile OUTLINE=base` | clock tree, routing, ECO, final views, GDS and the partition's views |
 | `make doc-images` | the layout pictures in `doc/images/` |
 | `make signoff` | every level from a clean checkout, with sign-off |
 
