@@ -21,7 +21,7 @@ commit 382b22c). CI repeats the bench, mutant, placement, floorplan, early sign-
 |---|---|---|---|
 | core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | after placement only: 0 ps at every level in the base outline; `spectral` -10.6 ps in the revision | r09 |
 | hold, fast corner (8 ps uncertainty) | no negative slack | not measured yet (no clock tree) | - |
-| throughput | cycles a position x lanes <= 16,384 | 2,048 x 8 = 16,384 | bench `workload`, r08 |
+| throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload`, r11 |
 | release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain`, r08 |
 | utilization, base outline | 60% a partition | `obj_tile` 54.9% (macro-limited), `spectral` 58.1% | r09 |
 | utilization, revised outline | <= 66% | `obj_tile` 60.5%, `spectral` 64.7% | r09 |
