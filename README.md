@@ -14,23 +14,23 @@ partitions and one `spectral` partition, with 92 SRAM macros.
 ## Targets and results
 
 Figures come from the runs in the last column; each record in `runs/`
-names the commit it ran at (r09: commit 1fc0802; bench and mutants (r08):
-commit 382b22c). CI repeats the bench, mutant, placement, floorplan, early sign-off and equivalence checks on every landing.
+names the commit it ran at (r11: commits b03d42b to f718bc2, at LANES = 4;
+r09: commit 1fc0802 and r08: commit 382b22c, both at LANES = 8). CI repeats the bench, mutant, placement, floorplan, early sign-off and equivalence checks on every landing.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | after placement only: 0 ps at every level in the base outline; `spectral` -10.6 ps in the revision | r09 |
-| hold, fast corner (8 ps uncertainty) | no negative slack | not measured yet (no clock tree) | - |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | base, routed: `obj_tile` -4.1 ps at sign-off (0 in the flow); `spectral` -39.2 ps in the flow; top -226.7 ps at global route | r11 |
+| hold, fast corner (8 ps uncertainty) | no negative slack | base, routed: `obj_tile` +9.9 ps at sign-off; `spectral` 0 in the flow; top -7.1 ps at global route | r11 |
 | throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload`, r11 |
-| release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain`, r08 |
-| utilization, base outline | 60% a partition | `obj_tile` 54.9% (macro-limited), `spectral` 58.1% | r09 |
-| utilization, revised outline | <= 66% | `obj_tile` 60.5%, `spectral` 64.7% | r09 |
+| release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain`, r11 |
+| utilization, base outline | 60% a partition | routed: `obj_tile` 55.8% (macro-limited), `spectral` 59.4% | r11 |
+| utilization, revised outline | <= 66% | floorplan estimate at LANES = 4: `obj_tile` 60.2%, `spectral` 65.6%; placed at LANES = 8: 60.5%, 64.7% | r11, r09 |
 | channels between partitions | <= 12 um | 12 um | r09, floorplan check |
-| SLVT share | <= 35% of cells | `obj_tile` 17.4%, `spectral` 32.2%, top 15.9% | r09 |
-| scan chains | <= 2,500 flops | longest 1,797 (`spectral`), 1,505 (tile), 1,780 (hub) | r09 |
-| static IR drop | <= 3% (1% a partition, 2% at the top) | not analysed yet | - |
-| size | about 310,000 cells, 92 SRAMs | 288,042 cells synthesized, 348,234 placed; 92 SRAMs | r09 |
-| sign-off | SIGNOFF PASS at every level, both outlines | not run whole; lock, design, bench and mutants pass, early sign-off passes at every level | r08, r09 |
+| SLVT share | <= 35% of cells | routed: `obj_tile` 33.0%, `spectral` 32.9%; top 30.2% at global route | r11 |
+| scan chains | <= 2,500 flops | tile 1,505 (shift simulation passes on the routed netlist, r11); `spectral` 1,797 and hub 1,780 at LANES = 8 | r11, r09 |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` 1.61% (VDD), others not analysed | r11 |
+| size | about 310,000 cells, 92 SRAMs | 237,489 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 38,122); 92 SRAMs | r11 |
+| sign-off | SIGNOFF PASS at every level, both outlines | `obj_tile` base: FAIL, 22 checks pass; `spectral` base: to be re-run; top and revision: not run | r11 |
 
 ## What is closed and what is open
 
