@@ -33,7 +33,11 @@ module spectral_frame_buffer
       block_word[u] = '0;
     end
     for (int n = 0; n < LANES; n++) begin
-      block_word[lane_block(n)][32*lane_sample(write_column, n) +: 32] = write_data[32*n +: 32];
+      if (write_column) begin
+        block_word[lane_block(n)][32*lane_sample(1'b1, n) +: 32] = write_data[32*n +: 32];
+      end else begin
+        block_word[lane_block(n)][32*lane_sample(1'b0, n) +: 32] = write_data[32*n +: 32];
+      end
     end
   end
 

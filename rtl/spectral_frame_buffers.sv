@@ -224,12 +224,18 @@ module spectral_frame_buffers
     end
   end
 
-  // Block words to lanes
+  // Block words to lanes. Each column has its own constant part-selects:
+  // Yosys's SystemVerilog reader gave zeros for a part-select whose offset
+  // came from the column signal through lane_sample.
   logic [VECTOR_W-1:0] lanes;
 
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
-      lanes[32*n +: 32] = block_word[lane_block(n)][32*lane_sample(column_q, n) +: 32];
+      if (column_q) begin
+        lanes[32*n +: 32] = block_word[lane_block(n)][32*lane_sample(1'b1, n) +: 32];
+      end else begin
+        lanes[32*n +: 32] = block_word[lane_block(n)][32*lane_sample(1'b0, n) +: 32];
+      end
     end
   end
 
