@@ -9,9 +9,9 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 # Layout: a stage script, in batch
 PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
 
-# Design-rule repair at placement, with the layout tool's own option for
-# ports under case analysis
-PLACE_REPAIR_HOOK := tools/place_repair.tcl
+# Design-rule repair at placement, global route and the ECO, with the
+# layout tool's own option for ports under case analysis
+DESIGN_REPAIR_HOOK := tools/design_repair.tcl
 
 # Prices of repair at placement
 PLACE_OPTIONS_HOOK := tools/place_options.tcl
