@@ -86,8 +86,10 @@ proc mean_flop_arrival {} {
 # Tree buffer input for a branch to a pin: of those that the clock reaches
 # by latest, the one that costs least in time missed and in wire to the
 # pin, at 0.4 ps a micron. The nearest in space alone took a trunk buffer
-# 380 ps early, and the latest in time alone one far across the die.
-proc tree_tap {pin inputs latest} {
+# 380 ps early, and the latest in time alone one far across the die. Each
+# branch already at a tap adds 30 ps to its cost: four drivers at one trunk
+# buffer of the tile drew 1.6% of static drop there, against 1%.
+proc tree_tap {pin inputs latest {taken {}}} {
   lassign [object_centre $pin] x y
   set best ""
   foreach input $inputs {
@@ -95,6 +97,9 @@ proc tree_tap {pin inputs latest} {
     if {$time > $latest} continue
     lassign [object_centre $input] tree_x tree_y
     set cost [expr {$latest - $time + 0.4e-3 * (abs($tree_x - $x) + abs($tree_y - $y))}]
+    if {[dict exists $taken $input]} {
+      set cost [expr {$cost + 30.0 * [dict get $taken $input]}]
+    }
     if {$best eq "" || $cost < $best_cost} {
       set best $input
       set best_cost $cost
@@ -127,11 +132,13 @@ set tree_inputs [root_tree_inputs $clock_net]
 set driver_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set branches {}
+set taps_taken {}
 set index 0
 foreach pin $sram_pins {
   set macro [$pin getInst]
   set target [expr {$mean_arrival - $sram_lead - $branch_delay}]
-  set tap [tree_tap $pin $tree_inputs $target]
+  set tap [tree_tap $pin $tree_inputs $target $taps_taken]
+  dict incr taps_taken $tap
   set driver [odb::dbInst_create $block $driver_master sram_clock_driver_$index]
   set branch_net [odb::dbNet_create $block sram_clock_branch_$index]
   $branch_net setSigType CLOCK
@@ -157,11 +164,14 @@ detailed_placement
 
 # Second choice of taps, from each branch's measured delay
 estimate_parasitics -placement
+set taps_taken {}
 foreach branch $branches {
   lassign $branch pin driver
   set delay [expr {[arrival $pin] - [arrival [$driver findITerm A]]}]
   set target [expr {$mean_arrival - $sram_lead - $delay}]
-  hang_buffer $driver [tree_tap $pin $tree_inputs $target]
+  set tap [tree_tap $pin $tree_inputs $target $taps_taken]
+  dict incr taps_taken $tap
+  hang_buffer $driver $tap
 }
 detailed_placement
 estimate_parasitics -placement
@@ -184,7 +194,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair
-repair_design
+repair_design_rules
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 10
 detailed_placement

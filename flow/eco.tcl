@@ -21,12 +21,16 @@ report_tns
 
 # Repair, with the new and resized cells legalized among the routed ones.
 # Setup takes 10 ps of margin and hold 5, as sign-off's own extraction read
-# a tile's port paths 4 to 9 ps worse than this one.
+# a tile's port paths 4 to 9 ps worse than this one. This last repair also
+# closes near misses at higher prices: without that, spectral's input ports
+# kept the delay cells of hold padding and missed setup by 28 ps where a
+# plain buffer met both.
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_design_rules
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 if {[limit_slvt 0.33 20] > 0} {
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup
 }
 detailed_placement
 check_placement

@@ -28,7 +28,8 @@ FAST_LIBS := $(call cell_libs,FF)
 TYPICAL_LIBS := $(call cell_libs,TT)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_CELL_LEFS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_LEFS := $(addprefix build/lef/,$(notdir $(KIT_CELL_LEFS)))
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 # DFFHQx4 has no scan twin. Synthesis leaves scan flops and clock gates to
@@ -67,9 +68,9 @@ export BLOCK_LEFS BLOCK_LIBS DONT_USE_CELLS SDC_FILE STAGE_DIR NETLIST
 export SCAN_CHAINS := $(SCAN_CHAINS_$(LEVEL))
 export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL))
 export ROUTING_LAYERS := $(ROUTING_LAYERS_$(LEVEL))
-PLACE_REPAIR_HOOK ?=
+DESIGN_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
-export PLACE_REPAIR_HOOK PLACE_OPTIONS_HOOK
+export DESIGN_REPAIR_HOOK PLACE_OPTIONS_HOOK
 
 .PHONY: synth floorplan pdn place abstract check-floorplan images place-all equiv-synth equiv-place equiv-final doc-images doc-image FORCE
 
@@ -94,6 +95,11 @@ define input_sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The cells' LEF with the full adders reached on M2 only, a run-time copy
+build/lef/%.lef: $(PLATFORM_DIR)/lef/%.lef flow/cell_lef.py
+	@mkdir -p $(@D)
+	@python3 flow/cell_lef.py --in $< --out $@ > /dev/null
+
 # Synthesis
 $(LEVEL_DIR)/synth.inputs: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl FORCE
 	$(call input_sums,SYNTH_VERSION SYNTH_DONT_USE SYNTH_EFFORT SLOW_LIBS MACRO_LIBS BLACK_BOXES_$(LEVEL) THREADS)
@@ -110,7 +116,7 @@ STAGE_SETTINGS := PNR_VERSION THREADS LEVEL OUTLINE DONT_USE_CELLS SLOW_LIBS MAC
 COMMON_SCRIPTS := flow/setup.tcl
 
 $(STAGE_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILE) $(COMMON_SCRIPTS) flow/floorplan.tcl flow/$(LEVEL).tcl \
-    flow/pins.tcl flow/scan.tcl $(BLOCK_LEFS) $(BLOCK_LIBS) FORCE
+    flow/pins.tcl flow/scan.tcl $(CELL_LEFS) $(BLOCK_LEFS) $(BLOCK_LIBS) FORCE
 	$(call input_sums,$(STAGE_SETTINGS))
 
 $(STAGE_DIR)/pdn.inputs: $(STAGE_DIR)/floorplan.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/pdn.tcl \
@@ -118,7 +124,7 @@ $(STAGE_DIR)/pdn.inputs: $(STAGE_DIR)/floorplan.odb $(SDC_FILE) $(COMMON_SCRIPTS
 	$(call input_sums,$(STAGE_SETTINGS))
 
 $(STAGE_DIR)/place.inputs: $(STAGE_DIR)/pdn.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/place.tcl flow/scan.tcl \
-    $(PLACE_REPAIR_HOOK) $(PLACE_OPTIONS_HOOK) FORCE
+    $(DESIGN_REPAIR_HOOK) $(PLACE_OPTIONS_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) SCAN_CHAINS PLACE_DENSITY)
 
 ifeq ($(OUTLINE),revision)

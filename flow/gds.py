@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--lyt", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--empty", nargs="*", default=[])
     args = parser.parse_args()
 
     # Layouts of cells and partitions
@@ -83,8 +84,7 @@ def main():
     top = layout.top_cell()
 
     # Each macro that a file holds gives up its LEF view for the first such
-    # layout, with the cells below it matched by name. The SRAMs have no
-    # layout and keep their LEF view.
+    # layout, with the cells below it matched by name.
     sources = {}
     for library in libraries:
         for cell in library.each_cell():
@@ -98,9 +98,16 @@ def main():
             replaced += 1
     print(f"gds: {replaced} cells take their layout")
 
+    # The kit has no layout for the SRAMs, so their cells stay empty, as in
+    # the stock flow. Their LEF view is no layout: it draws each signal pin
+    # on M4 24 nm from the end of a supply stripe, within the deck's 40 nm.
+    for cell in layout.each_cell():
+        if cell.name in args.empty:
+            cell.clear()
+
     # Every instance must have come from a layout or a LEF view
     empty = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()
-                    if layout.cell(instance.cell_index).is_empty()})
+                    if layout.cell(instance.cell_index).is_empty()} - set(args.empty))
     if empty:
         print(f"gds: {len(empty)} cells have no shapes: {' '.join(empty[:20])}", file=sys.stderr)
         return 1

@@ -37,11 +37,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 global_placement -incremental -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
-if {$::env(PLACE_REPAIR_HOOK) ne ""} {
-  source $::env(PLACE_REPAIR_HOOK)
-} else {
-  repair_design
-}
+repair_design_rules
 repair_timing -setup -skip_last_gasp
 detailed_placement
 

@@ -18,16 +18,16 @@ gds: $(STAGE_DIR)/final.gds
 $(STAGE_DIR)/cts.odb $(STAGE_DIR)/route.odb $(STAGE_DIR)/droute.odb $(STAGE_DIR)/eco.odb $(STAGE_DIR)/final.odb: export STAGE_CORNERS = slow fast
 
 $(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/place.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/cts.tcl flow/scan.tcl \
-    $(PLACE_OPTIONS_HOOK) $(CTS_HOOK) $(BLOCK_FAST_LIBS) FORCE
+    $(PLACE_OPTIONS_HOOK) $(CTS_HOOK) $(DESIGN_REPAIR_HOOK) $(BLOCK_FAST_LIBS) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
 
-$(STAGE_DIR)/route.inputs: $(STAGE_DIR)/cts.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/route.tcl FORCE
+$(STAGE_DIR)/route.inputs: $(STAGE_DIR)/cts.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/route.tcl $(DESIGN_REPAIR_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
 
 $(STAGE_DIR)/droute.inputs: $(STAGE_DIR)/route.odb $(COMMON_SCRIPTS) flow/droute.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS))
 
-$(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/droute.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/eco.tcl FORCE
+$(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/droute.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/eco.tcl $(DESIGN_REPAIR_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
 
 $(STAGE_DIR)/final.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/final.tcl FORCE
@@ -35,9 +35,9 @@ $(STAGE_DIR)/final.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_SCRIPTS) fl
 
 $(STAGE_DIR)/final.v $(STAGE_DIR)/final.def: $(STAGE_DIR)/final.odb
 
-# The GDS: the cells' layouts in place of their LEF views, the partitions'
-# own GDS at the top, and the SRAMs as their LEF views, since the kit has
-# no layout for them
+# The GDS: the cells' layouts in place of their LEF views and the
+# partitions' own GDS at the top. The SRAMs stay empty cells, since the kit
+# has no layout for them.
 GDS_CELLS := $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 BLOCK_GDS := $(if $(filter epie_engine,$(LEVEL)),$(foreach block,$(PARTITIONS),build/$(block)/$(OUTLINE)/final.gds))
@@ -45,5 +45,5 @@ BLOCK_GDS := $(if $(filter epie_engine,$(LEVEL)),$(foreach block,$(PARTITIONS),b
 $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def flow/gds.py $(BLOCK_GDS)
 	@echo "GDS of $(LEVEL), $(OUTLINE) outline"
 	@$(PYTHON_EXE) flow/gds.py --def $< --out $@ --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) --gds $(GDS_CELLS) $(BLOCK_GDS) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) --gds $(GDS_CELLS) $(BLOCK_GDS) --empty fakeram_256x128 \
 	  > $(STAGE_DIR)/gds.log 2>&1 || (tail -20 $(STAGE_DIR)/gds.log; exit 1)

@@ -29,7 +29,7 @@ report_worst_slack -min
 
 # Repair on global-route parasitics
 global_route -start_incremental
-repair_design
+repair_design_rules
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 5
 if {[limit_slvt 0.33 20] > 0} {

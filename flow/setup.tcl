@@ -49,6 +49,15 @@ proc open_stage {stage} {
   set_routing_layers -signal $::env(ROUTING_LAYERS)
 }
 
+# Design-rule repair, with buffer trees on the scan enable and test mode
+proc repair_design_rules {} {
+  if {$::env(DESIGN_REPAIR_HOOK) ne ""} {
+    uplevel #0 [list source $::env(DESIGN_REPAIR_HOOK)]
+  } else {
+    repair_design
+  }
+}
+
 # Writes the database, and a DEF for sign-off's early run and the pictures.
 proc save_stage {stage} {
   write_db $::stage_dir/$stage.odb
