@@ -32,8 +32,13 @@ module fft_engine
   // the inverse stride 2^s. A step at tap k reads its newer operand in stage
   // k and its older one in stage k+D (D = stride/P, 0 across lanes) and
   // writes stages k+1 and k+D+1, so the next step can read from k+D+1 on.
+  // An if and not a ?:, because Verilator's line coverage faults on a ?:
+  // here once the tap functions are inlined in the unrolled control loop.
   function automatic int span(input int stride);
-    return (stride >= P) ? stride / P + 1 : 1;
+    if (stride >= P) begin
+      return stride / P + 1;
+    end
+    return 1;
   endfunction
 
   function automatic int tw64_tap();
