@@ -44,8 +44,20 @@ module hub_fifo #(
   assign head = entry[read_ptr];
   assign empty = (count == '0);
 
+  // The checks below start once a reset has acted. Before that the
+  // registers hold their start values, and so may rst_n, a registered
+  // copy of the reset. Only the assertions read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == (PTR_W+1)'(DEPTH))) else $error("hub_fifo: push into a full FIFO");
       assert (!(pop && empty)) else $error("hub_fifo: pop from an empty FIFO");
     end

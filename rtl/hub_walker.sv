@@ -312,8 +312,20 @@ module hub_walker
     end
   end
 
+  // The checks below start once a reset has acted. Before that the
+  // registers hold their start values, and so may rst_n, a registered
+  // copy of the reset. Only the assertions read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       if (diff_expect[INDEX_W]) begin
         assert (df_valid && df_index == diff_expect[INDEX_W-1:0]) else $error("hub_walker: difference vector %0d not in step", diff_expect[INDEX_W-1:0]);
       end

@@ -443,9 +443,21 @@ module obj_tile
     up_data <= unload_out ? {object_out1, object_out0} : {result1, result0};
   end
 
+  // The checks below start once a reset has acted. Before that the
+  // registers hold their start values, and so may reset_n, a registered
+  // copy of the reset. Only the assertions read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Command rules that the hub keeps
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert ((read_enable & write_enable) == '0)
         else $error("obj_tile: read and write of one macro in one cycle");
       assert (!(write_from_update && write_from_load))

@@ -528,9 +528,21 @@ module pos_sched (
     end
   end
 
+  // The checks below start once a reset has acted. Before that the
+  // registers hold their start values, and so may rst_n, a registered
+  // copy of the reset. Only the assertions read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Inputs that no state expects
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (tile_done == 4'd0 || (slot_valid[done_pointer] && slot_stage[done_pointer] == STAGE_UPDATE))
         else $error("tile_done with no update in flight");
       assert (!gather_done || gather_busy)

@@ -214,9 +214,21 @@ module probe_store
     end
   end
 
+  // The checks below start once a reset has acted. Before that the
+  // registers hold their start values, and so may rst_n, a registered
+  // copy of the reset. Only the assertions read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no macro is read and written in one cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int m = 0; m < 4; m++) begin
         assert (!(bank_read[m] && bank_write[m])) else $error("probe_store: macro %0d read and written in one cycle", m);
       end

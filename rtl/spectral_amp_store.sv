@@ -335,9 +335,21 @@ module spectral_amp_store
     end
   end
 
+  // The checks below start once a reset has acted. Before that the
+  // registers hold their start values, and so may rst_n, a registered
+  // copy of the reset. Only the assertions read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One access a macro a cycle, and F2 only on a complete frame
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_active && write))
         else $error("amplitude bank read and written in one cycle");
       assert (!f2_start || available)

@@ -105,9 +105,21 @@ module spectral_frame_buffer
     .rdata     (bank_data[3])
   );
 
+  // The checks below start once a reset has acted. Before that the
+  // registers hold their start values, and so may rst_n, a registered
+  // copy of the reset. Only the assertions read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A single-port macro takes one access a cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((read_bank & write_bank) == 4'b0)
         else $error("frame buffer bank read and written in one cycle");
     end

@@ -318,9 +318,21 @@ module spectral_frame_buffers
     end
   end
 
+  // The checks below start once a reset has acted. Before that the
+  // registers hold their start values, and so may rst_n, a registered
+  // copy of the reset. Only the assertions read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Two reads of one buffer in a cycle would also collide on a bank
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((x_pass_read & x_diff_read) == 2'b0)
         else $error("X buffer read by a pass and by the difference in one cycle");
     end

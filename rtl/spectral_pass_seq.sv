@@ -281,8 +281,20 @@ module spectral_pass_seq
   assign r_writer = (out_active & ((out_pass == PASS_F1) | (out_pass == PASS_I1)) & (out_context[7] == cmd_rbuf))
                   | (wr_valid & (wr_rbuf == cmd_rbuf));
 
+  // The checks below start once a reset has acted. Before that the
+  // registers hold their start values, and so may rst_n, a registered
+  // copy of the reset. Only the assertions read this flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(cmd_valid && (read_waiting || (read_active && read_index < INDEX_W'(VECTORS_PER_FRAME - READ_DELAY)))))
         else $error("pass command less than a pass after the previous one");
       assert (!(r_reader && r_writer))
