@@ -108,12 +108,17 @@ proc tree_tap {pin inputs latest {taken {}}} {
   return $best
 }
 
-# Moves a buffer next to a pin and feeds it from the pin's net
-proc hang_buffer {buffer tap} {
+# Moves a branch driver from its tap towards the pin that its branch
+# clocks, by a fifth of the way and at most 20 um, and feeds it from the
+# tap's net. Drivers of several SRAMs at one tap otherwise stand together.
+proc hang_buffer {buffer tap pin} {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [$tap getNet]
   lassign [object_centre $tap] x y
-  $buffer setLocation [expr {$x + 1000}] $y
+  lassign [object_centre $pin] pin_x pin_y
+  set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  set share [expr {$distance > 0 ? min(0.2, 20000.0 / $distance) : 0}]
+  $buffer setLocation [expr {round($x + $share * ($pin_x - $x))}] [expr {round($y + $share * ($pin_y - $y))}]
   $buffer setPlacementStatus PLACED
 }
 
@@ -143,7 +148,7 @@ foreach pin $sram_pins {
   set branch_net [odb::dbNet_create $block sram_clock_branch_$index]
   $branch_net setSigType CLOCK
   [$driver findITerm Y] connect $branch_net
-  hang_buffer $driver $tap
+  hang_buffer $driver $tap $pin
 
   # An instance never shares its net's name, which a SPEF reader can take
   # for the other.
@@ -160,6 +165,11 @@ foreach pin $sram_pins {
   lappend branches [list $pin $driver]
   incr index
 }
+
+# Clock buffers draw more current than any other cell, so each keeps 8
+# sites free on either side: a tree buffer and two SRAM branch drivers side
+# by side drew 1.26% of static drop on the tile's VSS, against 1%.
+set_placement_padding -instances [get_cells {clkbuf_* sram_clock_*}] -left 8 -right 8
 detailed_placement
 
 # Second choice of taps, from each branch's measured delay
@@ -171,7 +181,7 @@ foreach branch $branches {
   set target [expr {$mean_arrival - $sram_lead - $delay}]
   set tap [tree_tap $pin $tree_inputs $target $taps_taken]
   dict incr taps_taken $tap
-  hang_buffer $driver $tap
+  hang_buffer $driver $tap $pin
 }
 detailed_placement
 estimate_parasitics -placement

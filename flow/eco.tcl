@@ -19,29 +19,41 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair, with the new and resized cells legalized among the routed ones.
-# Setup takes 10 ps of margin and hold 5, as sign-off's own extraction read
-# a tile's port paths 4 to 9 ps worse than this one. This last repair also
-# closes near misses at higher prices: without that, spectral's input ports
-# kept the delay cells of hold padding and missed setup by 28 ps where a
-# plain buffer met both.
-global_route -start_incremental
-repair_design_rules
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
-if {[limit_slvt 0.33 20] > 0} {
-  repair_timing -setup
+# A round of repair, with the new and resized cells legalized among the
+# routed ones and routed again. Setup takes 10 ps of margin and hold 5, as
+# sign-off's own extraction read a tile's port paths 4 to 9 ps worse than
+# this one. The repair also closes near misses at higher prices: without
+# that, spectral's input ports kept the delay cells of hold padding and
+# missed setup by 28 ps where a plain buffer met both.
+proc repair_round {round} {
+  global_route -start_incremental
+  repair_design_rules
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 5
+  if {[limit_slvt 0.33 20] > 0} {
+    repair_timing -setup
+  }
+  detailed_placement
+  check_placement
+  global_route -end_incremental -allow_congestion
+
+  set start [clock seconds]
+  detailed_route -output_drc $::stage_dir/eco_drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] -verbose 1
+  puts "eco: round $round, detailed route [expr {[clock seconds] - $start}] s"
+  extract
 }
-detailed_placement
-check_placement
-global_route -end_incremental -allow_congestion
 
-set start [clock seconds]
-detailed_route -output_drc $stage_dir/eco_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] -verbose 1
-puts "eco: detailed route [expr {[clock seconds] - $start}] s"
+# The wires of a round's changes can take back a few picoseconds, so a
+# second and a third round follow while an end still misses.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_round $round
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco: round %d, setup %.1f ps, hold %.1f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} break
+}
 
-extract
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_stage eco

@@ -2,6 +2,7 @@
 LEF view, in the layer map of the kit's technology file"""
 
 import argparse
+import os
 import sys
 import xml.etree.ElementTree as ElementTree
 
@@ -71,7 +72,8 @@ def main():
         mapping.map(entry, index)
     config.layer_map = mapping
     config.create_other_layers = False
-    config.lef_files = args.lef
+    # The reader takes LEF paths from the DEF's folder
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 1
     config.dbu = unit

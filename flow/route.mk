@@ -33,7 +33,7 @@ $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/droute.odb $(SDC_FILE) $(COMMON_SCRIPTS) f
 $(STAGE_DIR)/final.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/final.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
 
-$(STAGE_DIR)/final.v $(STAGE_DIR)/final.def: $(STAGE_DIR)/final.odb
+$(STAGE_DIR)/final.v $(STAGE_DIR)/final.def: $(STAGE_DIR)/final.odb ;
 
 # The GDS: the cells' layouts in place of their LEF views and the
 # partitions' own GDS at the top. The SRAMs stay empty cells, since the kit

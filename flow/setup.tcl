@@ -49,13 +49,19 @@ proc open_stage {stage} {
   set_routing_layers -signal $::env(ROUTING_LAYERS)
 }
 
-# Design-rule repair, with buffer trees on the scan enable and test mode
+# Design-rule repair, with buffer trees on the scan enable and test mode.
+# Their case analysis is lifted meanwhile: held constant they have no slew
+# in the timer, and a tile's scan enable tree kept a net of 17 inverters on
+# a BUFx2 at 338 ps, over the cells' 320.
 proc repair_design_rules {} {
+  set test_inputs [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $test_inputs
   if {$::env(DESIGN_REPAIR_HOOK) ne ""} {
     uplevel #0 [list source $::env(DESIGN_REPAIR_HOOK)]
   } else {
     repair_design
   }
+  set_case_analysis 0 $test_inputs
 }
 
 # Writes the database, and a DEF for sign-off's early run and the pictures.
