@@ -166,10 +166,11 @@ foreach pin $sram_pins {
   incr index
 }
 
-# Clock buffers draw more current than any other cell, so each keeps 8
-# sites free on either side: a tree buffer and two SRAM branch drivers side
-# by side drew 1.26% of static drop on the tile's VSS, against 1%.
-set_placement_padding -instances [get_cells {clkbuf_* sram_clock_*}] -left 8 -right 8
+# Clock buffers and port buffers draw more current than other cells, so
+# each keeps 8 sites free on either side: a tree buffer and two SRAM branch
+# drivers side by side drew 1.26% of static drop on the tile's VSS, and the
+# port buffers packed along its south edge 1.14%, against 1%.
+set_placement_padding -instances [get_cells {clkbuf_* sram_clock_* input* output*}] -left 8 -right 8
 detailed_placement
 
 # Second choice of taps, from each branch's measured delay

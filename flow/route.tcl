@@ -19,6 +19,14 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5-$top_layer 0
 
+# At the top, the corridor under spectral's exit-wave pins overflowed by one
+# or two tracks on 9 horizontal edges. Its cells leave M2 freer than the
+# partitions' do, and M4 there carries only corridor buses.
+if {$level eq "epie_engine"} {
+  set_global_routing_layer_adjustment M2 0.25
+  set_global_routing_layer_adjustment M4 0
+}
+
 # Global route. Overflow is reported here, and fails the stage after the
 # map is written.
 global_route -allow_congestion -verbose -congestion_report_file $stage_dir/route_congestion.rpt
