@@ -122,3 +122,17 @@ flat-timing-selftest:
 	  FLAT_PARTITIONS="u_tile9 build/obj_tile/base/place.v $(TILE_STAND_IN)/place.spef")
 	$(call flat_case,wrong_reference,fail,differs from the reference,FLAT_CORNER=slow $(TILE_ALONE) \
 	  FLAT_REFERENCE=$(FLAT_SELFTEST_DIR)/reference_5ps_off.summary)
+
+# Mean clock arrival at the registers of the routed top, one corner a
+# session, for the neighbours of the stream ports
+LATENCY_DIR := $(CHECK_DIR)/port_latency
+.PHONY: port-latency
+
+port-latency: $(STAGE_DIR)/final.odb
+	@mkdir -p $(LATENCY_DIR)
+	@for corner in slow fast; do \
+	  out=$(LATENCY_DIR)/$(LEVEL)_$(OUTLINE)_$$corner.summary; \
+	  STAGE_CORNERS= LIB_CORNER=$$corner LATENCY_CLOCKS="$(CLOCKS_$(LEVEL))" LATENCY_OUT=$$out \
+	    $(PNR_RUN) flow/port_latency.tcl > $${out%.summary}.log 2>&1 || { tail -20 $${out%.summary}.log; exit 1; }; \
+	  cat $$out; \
+	done

@@ -196,14 +196,16 @@ equiv-final: $(STAGE_DIR)/final.v
 	@echo "equivalence of $(LEVEL), final netlist, $(OUTLINE) outline"
 	@$(EQUIV_SETTINGS) $(EQUIV_RUN) $(LEVEL) $(STAGE_DIR)/final.v $(STAGE_DIR)/equiv_final scan
 
-# Pictures for the documents, from the placed layouts
+# Pictures for the documents, from the routed layouts, or from placement
+# where a level is not routed (IMAGE_STAGE=place)
+IMAGE_STAGE ?= final
 doc-images:
 	$(MAKE) doc-image LEVEL=epie_engine OUTLINE=base IMAGE_WIDTH=1200
 	$(MAKE) doc-image LEVEL=epie_engine OUTLINE=revision IMAGE_WIDTH=1200
 	$(MAKE) doc-image LEVEL=obj_tile OUTLINE=base IMAGE_WIDTH=1200
 	$(MAKE) doc-image LEVEL=spectral OUTLINE=base IMAGE_WIDTH=1800
 
-doc-image: $(STAGE_DIR)/place.odb
+doc-image: $(STAGE_DIR)/$(IMAGE_STAGE).odb
 	@mkdir -p doc/images
-	IMAGE_DEF=$(STAGE_DIR)/place.def IMAGE_FILE=doc/images/$(LEVEL)_$(OUTLINE)_place.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
-	  $(IMAGE_RUN) flow/image.tcl > $(STAGE_DIR)/doc_image.log 2>&1
+	IMAGE_DEF=$(STAGE_DIR)/$(IMAGE_STAGE).def IMAGE_FILE=doc/images/$(LEVEL)_$(OUTLINE)_$(IMAGE_STAGE).png \
+	  IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE_RUN) flow/image.tcl > $(STAGE_DIR)/doc_image.log 2>&1
