@@ -200,8 +200,7 @@ equiv-final: $(STAGE_DIR)/final.v
 # where a level is not routed (IMAGE_STAGE=place)
 IMAGE_STAGE ?= final
 doc-images:
-	$(MAKE) doc-image LEVEL=epie_engine OUTLINE=base IMAGE_WIDTH=1200
-	$(MAKE) doc-image LEVEL=epie_engine OUTLINE=revision IMAGE_WIDTH=1200
+	$(MAKE) doc-image LEVEL=epie_engine OUTLINE=base IMAGE_WIDTH=1200 IMAGE_STAGE=cts
 	$(MAKE) doc-image LEVEL=obj_tile OUTLINE=base IMAGE_WIDTH=1200
 	$(MAKE) doc-image LEVEL=spectral OUTLINE=base IMAGE_WIDTH=1800
 
