@@ -36,6 +36,11 @@ r11     spectral     -         synthesis  +0.1      -          -          -     
 r11     obj_tile     base      final      0         0          0          0         0      -            34,135
 r11     spectral     base      final      -39.2     -397       0          0         2      -            114,065
 r11     epie_engine  base      groute     -226.7    -          -7.1       3 edges   -      -            57,777
+r12     obj_tile     base      final      0         0          0          0         0      4,364        34,367
+r12     spectral     base      final      0         0          0          0         0      15,815       114,026
+r12     obj_tile     revision  final      0         0          0          0         0      4,407        34,966
+r12     spectral     revision  droute     -254.3    -10,076    0          0         3,645  15,941       116,630
+r12     epie_engine  base      groute     -157.1    -25,367    -2.6       1 edge    -      7,955        51,868
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the
@@ -58,4 +63,5 @@ r08   ``r08_mutants_retest.rst``        two survivors caught by widened cases; t
 r09   ``r09_refloorplan.rst``           spectral 462.864 um wide, die 1,558.848 um; every level placed
 r10   ``r10_tile_clock_tree.rst``       port hold window, SRAM clock lead and the north SRAM row's track grid
 r11   ``r11_first_routed_pass.rst``     LANES = 4; both partitions routed to GDS; ECO on extracted parasitics
+r12   ``r12_signoff_closing.rst``       the tile's sign-off misses mended; spectral meets in the flow
 ====  ================================  ===========================================================

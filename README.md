@@ -5,63 +5,72 @@ processor, built in ASAP7 for a 1.35 GHz core clock. For every scan position
 it gathers a 64x64 patch of a 256x256 complex object, multiplies it by the
 probe, takes the 2D FFT, replaces the Fourier modulus with the measured
 amplitude, transforms back and scatters the object and probe updates, one
-position every 2,048 cycles. The block has two levels: the top
+position every 4,096 cycles at four lanes. The block has two levels: the top
 `epie_engine` (hub, register port, bus corridor) over four `obj_tile`
 partitions and one `spectral` partition, with 92 SRAM macros.
 
-![Top level after placement, base outline](doc/images/epie_engine_base_place.png)
+![Top level after its clock tree, base outline](doc/images/epie_engine_base_cts.png)
 
 ## Targets and results
 
-Figures come from the runs in the last column; each record in `runs/`
-names the commit it ran at (r11: commits b03d42b to f718bc2, at LANES = 4;
-r09: commit 1fc0802 and r08: commit 382b22c, both at LANES = 8). CI repeats the bench, mutant, placement, floorplan, early sign-off and equivalence checks on every landing.
+Figures come from run r12 (commits 23514e0 to the commit that records it,
+see `runs/r12_signoff_closing.rst`) unless the last column names another.
+A figure from the flow is the flow's own extraction; a sign-off figure is
+from the `signoff` command's whole run named there.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | base, routed: `obj_tile` -4.1 ps at sign-off (0 in the flow); `spectral` -39.2 ps in the flow; top -226.7 ps at global route | r11 |
-| hold, fast corner (8 ps uncertainty) | no negative slack | base, routed: `obj_tile` +9.9 ps at sign-off; `spectral` 0 in the flow; top -7.1 ps at global route | r11 |
-| throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload`, r11 |
-| release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain`, r11 |
-| utilization, base outline | 60% a partition | routed: `obj_tile` 55.8% (macro-limited), `spectral` 59.4% | r11 |
-| utilization, revised outline | <= 66% | floorplan estimate at LANES = 4: `obj_tile` 60.2%, `spectral` 65.6%; placed at LANES = 8: 60.5%, 64.7% | r11, r09 |
-| channels between partitions | <= 12 um | 12 um | r09, floorplan check |
-| SLVT share | <= 35% of cells | routed: `obj_tile` 33.0%, `spectral` 32.9%; top 30.2% at global route | r11 |
-| scan chains | <= 2,500 flops | tile 1,505 (shift simulation passes on the routed netlist, r11); `spectral` 1,797 and hub 1,780 at LANES = 8 | r11, r09 |
-| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` 1.61% (VDD), others not analysed | r11 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +8.1 ps at sign-off (tile-base6); `spectral` base 0 in the flow; top -157 ps at global route | r12 |
+| hold, fast corner (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps at sign-off; `spectral` 0 in the flow; top -2.6 ps at global route | r12 |
+| throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
+| release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain` |
+| utilization, base outline | 60% a partition | routed: `obj_tile` 55.2% (macro-limited), `spectral` 59.6% | r12 |
+| utilization, revised outline | <= 66% | routed: `obj_tile` 60.9%; `spectral` 65.8% at global route | r12 |
+| channels between partitions | <= 12 um | 12 um | floorplan check |
+| SLVT share | <= 35% of cells | routed: `obj_tile` 33.0%, `spectral` 33.0% | r12 |
+| scan chains | <= 2,500 flops | tile 1,505; shift simulation passes on the routed tile and `spectral` | r12, CI |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` under 1% at sign-off; others not analysed | r12 |
+| coverage | 90% of lines and branches | `obj_tile` 96.5% / 100%, `spectral` 99.8% / 98.4%, top 98.9% / 98.5% | r12 |
 | size | about 310,000 cells, 92 SRAMs | 237,489 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 38,122); 92 SRAMs | r11 |
-| sign-off | SIGNOFF PASS at every level, both outlines | `obj_tile` base: FAIL, 22 checks pass; `spectral` base: to be re-run; top and revision: not run | r11 |
+| sign-off | SIGNOFF PASS at every level, both outlines | see below | r12 |
 
 ## What is closed and what is open
 
-Figures in this section come from run r11 (commits b03d42b to f718bc2).
-The engine now has four lanes: at eight, `spectral` was about 140,000
-cells, beyond what the sign-off command judges in one level on this
-machine. A position takes 4,096 cycles (4,096 x 4 = 16,384), and the bench
-passes all eleven runs at the release latency of 13 cycles.
+The design is **not signed off**. The figures here are from run r12.
 
-Closed: the specification with its review table, the reference model, the
-RTL at LANES = 4, the Murphi models, the testbench, constraints, the flow
-from synthesis to GDS (clock tree with the SRAMs on branches of the
-register tree, global and detailed routing, a timing ECO on extracted
-parasitics, fill, final views and the per-corner partition views), the
-scan shift simulation, the four-state reset check, the revision pin check
-and the flat timing script. `obj_tile` routes with no overflow and no
-router violation and meets setup and hold in the flow's own extraction.
+Closed:
+
+- The specification with its review table, the reference model, the RTL at
+  LANES = 4, the Murphi models, the testbench and its coverage, the flow
+  from synthesis to GDS, the scan shift simulation, the four-state reset
+  check, the revision pin check and the flat timing script.
+- `obj_tile`, base outline: the whole sign-off run tile-base6 passes every
+  check it judges: `SIGNOFF PASS obj_tile-base: 27 passed`. Its
+  figures are in `runs/signoff.csv`.
+- `spectral`, base outline: routed with no router violation, setup and
+  hold met in the flow's own extraction. No whole sign-off run of it has
+  finished since these changes.
+- The mutant check at the top passes again: Yosys's reading of the frame
+  buffers differed from the simulator's until their part-selects were
+  written with constant offsets.
 
 Open (every miss is in `signoff/pending` with its figure):
 
-- The design is **not signed off**. The tile's whole sign-off run ends
-  FAIL: setup -4.1 ps on input ports, 1.61% static drop at the SRAM clock
-  drivers, two DRC rules beside the SRAM pins, and gate-level runs that
-  stopped before reset (a bench fault, fixed since, not yet re-run).
-- `spectral` ends at -39.2 ps after the ECO with 2 router violations; its
-  sign-off run must be repeated.
-- The top is placed and its clock tree built (about 1 ns of insertion,
-  balanced to the partitions' views), but global route overflows on 3
-  edges under `spectral`'s pins, so it is not routed in detail.
-- No level of the revised outline has been taken past placement.
-- Review findings B2, B3 and B4 and case R2 wait for a routed top.
+- The top overflows global route on one corridor edge by one track and
+  misses setup by 157 ps at global route, so it is not routed in detail and
+  has no whole sign-off run. Its clock tree has about 900 ps of insertion to
+  the hub's registers.
+- The revised outline: `obj_tile` routes clean and meets timing in the
+  flow; `spectral` misses by 254 ps at global route and leaves 3,645
+  detailed-route violations; the top is placed only. No sign-off has run on
+  it.
+- Review findings B2 (flat timing), B3 (IR at the top) and B4 (reset port
+  timing), and case R2 (the published clock arrival, `make port-latency`),
+  wait for a routed top.
+- RTL freeze is not declared.
+- Layout runs do not repeat exactly. A clean rebuild placed the tile with
+  33,583 cells where the signed-off layout had 33,969, from stage inputs
+  with the same checksums, and its ECO left 2 router violations on M2.
 
 ## Building and testing
 
@@ -76,7 +85,7 @@ it a link to a scratch folder before the first build.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks at every level, the flow through placement at every level, floorplan checks, early sign-off and equivalence |
+| `bash .ci/run` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks at every level; the flow through detailed routing in the base outline (as far as a level goes) and through placement in the revision, with floorplan checks, early sign-off, router DRC, slack against `signoff/pending`, scan shift and equivalence |
 | `make sim TEST=workload` | one bench run in the four-state simulator |
 | `make model-test` | reference model self-tests |
 | `make cases` | regenerate `tests/cases/` from the model |
@@ -84,6 +93,7 @@ it a link to a scratch folder before the first build.
 | `make place LEVEL=obj_tile OUTLINE=base` | synthesis and the flow through placement of one level |
 | `make gds abstract LEVEL=obj_tile OUTLINE=base` | clock tree, routing, ECO, final views, GDS and the partition's views |
 | `make doc-images` | the layout pictures in `doc/images/` |
+| `make port-latency LEVEL=epie_engine OUTLINE=base` | mean clock arrival at the registers, slow and fast corner |
 | `make signoff` | every level from a clean checkout, with sign-off |
 
 ## Where things are
