@@ -87,12 +87,15 @@ place-all:
 
 # A stage runs again only when the content of its inputs changes: each
 # stage's .inputs file lists their checksums and is rewritten only when
-# that list changes.
+# that list changes. The list is first written to a file of the shell's
+# own, since CI runs makes of one level side by side: with one shared
+# name, one make read the other's half-written list, rewrote the file and
+# sent the other through synthesis and the whole flow again.
 define input_sums
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))') >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+	printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))') >> $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # The cells' LEF with the full adders reached on M2 only, a run-time copy
