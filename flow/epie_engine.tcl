@@ -64,3 +64,12 @@ set next [place_edge_pins {clk rst_n scan_en test_mode} west M4 2.0 0.096]
 place_edge_pins [concat [sorted_ports scan_in*] [sorted_ports scan_out*]] west M4 [expr {$next + 0.5}] 0.096
 set next [place_edge_pins {reg_clk reg_rst_n} west M4 [expr {$corridor + 2.0}] 0.096]
 place_edge_pins [sorted_ports {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}] west M4 [expr {$next + 0.5}] 0.096
+
+# Tile u_tile1's pins drop into the corridor at the hub's west edge, where
+# the hub's registers for them crowd the corridor's upper half. Global
+# route overflowed there by one track (x 502 um, y 22 um), so the placer
+# keeps that corner lighter.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {494 * $dbu}] [expr {14 * $dbu}] \
+  [expr {512 * $dbu}] [expr {round($corridor * $dbu)}]]
+$blockage setSoft

@@ -71,16 +71,24 @@ router_drc() {
 }
 
 # Global and detailed routing, the ECO included. A level whose global
-# route still overflows goes no further, which passes only where
-# signoff/pending lists that overflow.
+# route still overflows, or whose detailed route leaves violations that
+# stop the ECO's extraction, goes no further, which passes only where
+# signoff/pending lists that miss.
 unrouted=0
 routing() {
   local level=$1 outline=$2
   shift 2
   make eco "$@" && return 0
-  grep -q "global route overflows" build/$level/$outline/route.log 2>/dev/null || return 1
-  pending "$level" "$outline" route overflow || return 1
-  note="global route overflows (pending), not routed in detail"
+  local dir=build/$level/$outline
+  if grep -q "global route overflows" $dir/route.log 2>/dev/null; then
+    pending "$level" "$outline" route overflow || return 1
+    note="global route overflows (pending), not routed in detail"
+  elif [[ -s $dir/droute_drc.rpt ]]; then
+    pending "$level" "$outline" droute drc || return 1
+    note="$(grep -c "violation type" $dir/droute_drc.rpt) detailed-route violations (pending), no ECO"
+  else
+    return 1
+  fi
   unrouted=1
 }
 
