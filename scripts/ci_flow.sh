@@ -108,7 +108,7 @@ early_signoff() {
 
 floorplan_check() {
   local output
-  output=$(make check-floorplan LEVEL=$1 OUTLINE=$2)
+  output=$(make check-floorplan "$@")
   local status=$?
   echo "$output"
   note=$(tail -1 <<< "$output" | sed 's/.*: //')
@@ -145,7 +145,7 @@ chain() {
   [[ $routed == 1 ]] || make_options+=" ABSTRACT_STAGE=place"
   step "place-$id" make place $make_options &&
   step "slack-place-$id" stage_slack $level $outline place &&
-  step "floorplan-$id" floorplan_check $level $outline &&
+  step "floorplan-$id" floorplan_check $make_options &&
   step "early-$id" early_signoff $level $outline || return 1
   if [[ $routed != 1 ]]; then
     step "equiv-place-$id" equivalence equiv-place $make_options
