@@ -40,7 +40,7 @@ r12     obj_tile     base      final      0         0          0          0     
 r12     spectral     base      final      0         0          0          0         0      15,815       114,026
 r12     obj_tile     revision  final      0         0          0          0         0      4,407        34,966
 r12     spectral     revision  droute     -254.3    -10,076    0          0         3,645  15,941       116,630
-r12     epie_engine  base      groute     -157.1    -25,367    -2.6       1 edge    -      7,955        51,868
+r12     epie_engine  base      droute     -201.9    -40,683    0          0         5,160  7,637        51,604
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the

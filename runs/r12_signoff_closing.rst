@@ -105,8 +105,27 @@ registers beside their pins crowded the command registers (-15 ps on
 build, which then missed the clock by 38 ps, so both were taken back. The
 remaining miss is listed in ``signoff/pending``.
 
+The top
+=======
+
+Global route of the top first overflowed on 9 corridor edges under
+``spectral``'s exit-wave pins. Derating M2 less (0.25) and M4 not at all at
+the top left one edge one track over, at x 502 um where ``u_tile1``'s pins
+drop into the corridor beside the hub's registers for them. A soft
+placement blockage at that corner cleared it::
+
+  route: 0 edges over capacity
+
+The detailed route then left 5,160 violations (2,535 shorts, 1,392
+Lef58EolKeepOut, 438 cut spacing), nearly all within the x ranges of the
+partitions' pins, and the ECO's extraction refuses a layout with shorts.
+Setup at global route is -202 ps, on the hub's unload registers
+(``u_xfer.objout_tdata``). Both are listed in ``signoff/pending``.
+
 What was not run
 ================
 
-The whole sign-off of ``spectral`` and of the top, and any level of the
-revised outline past placement, wait for the runs of the next record.
+No whole sign-off has run on the top or on any level of the revised
+outline. The revised ``obj_tile`` routes clean and meets timing in the
+flow; the revised ``spectral`` reaches -254 ps at global route and leaves
+3,645 detailed-route violations.

@@ -20,8 +20,8 @@ from the `signoff` command's whole run named there.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +8.1 ps at sign-off (tile-base6); `spectral` base 0 in the flow; top -157 ps at global route | r12 |
-| hold, fast corner (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps at sign-off; `spectral` 0 in the flow; top -2.6 ps at global route | r12 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +8.1 ps at sign-off (tile-base6); `spectral` base 0 in the flow; top -202 ps at global route | r12 |
+| hold, fast corner (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps at sign-off; `spectral` 0 in the flow; top 0 at global route | r12 |
 | throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain` |
 | utilization, base outline | 60% a partition | routed: `obj_tile` 55.2% (macro-limited), `spectral` 59.6% | r12 |
@@ -56,10 +56,11 @@ Closed:
 
 Open (every miss is in `signoff/pending` with its figure):
 
-- The top overflows global route on one corridor edge by one track and
-  misses setup by 157 ps at global route, so it is not routed in detail and
-  has no whole sign-off run. Its clock tree has about 900 ps of insertion to
-  the hub's registers.
+- The top routes globally with no overflow, but its detailed route leaves
+  5,160 violations, nearly all at the partitions' pins, which stop the
+  ECO's extraction. Setup is -202 ps at global route (the unload registers
+  in the hub). It has no whole sign-off run. Its clock tree has about
+  900 ps of insertion to the hub's registers.
 - The revised outline: `obj_tile` routes clean and meets timing in the
   flow; `spectral` misses by 254 ps at global route and leaves 3,645
   detailed-route violations; the top is placed only. No sign-off has run on
