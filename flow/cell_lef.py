@@ -8,6 +8,7 @@ corner distances that the LEF's cut spacing allows and the kit's DRC deck
 each inner V1 an obstruction 5 nm wider on every side."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -92,8 +93,12 @@ def main():
     if rewritten == 0:
         print(f"{args.source}: no cell matches {args.cells}", file=sys.stderr)
         return 1
-    with open(args.out, "w") as out:
+    # Written aside and renamed, since makes of two levels may ask for it
+    # at once
+    partial = f"{args.out}.{os.getpid()}"
+    with open(partial, "w") as out:
         out.writelines(output)
+    os.replace(partial, args.out)
     print(f"{args.out}: {rewritten} cells reached on M2 only")
     return 0
 

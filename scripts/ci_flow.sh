@@ -170,18 +170,20 @@ for level in obj_tile spectral epie_engine; do
 done
 
 # Partitions side by side with their own thread counts (flow/flow.mk), then
-# the top beside the revision. The revision's partitions are only placed,
-# so its top is placed on their placed views.
+# the top, then the revision. The top's makes remake the partitions' views
+# and the revision's remake their base placement, so those run one after
+# the other: run side by side, they rewrote the partitions' views while
+# the top's global route read them. The revision's partitions are only
+# placed, so its top is placed on their placed views.
 chain obj_tile base 1 &
 chain spectral base 1 &
 wait
-chain epie_engine base 1 &
+chain epie_engine base 1
 if [[ $OUTLINES == *revision* ]]; then
-  ( chain obj_tile revision 0
-    chain spectral revision 0
-    chain epie_engine revision 0 ) &
+  chain obj_tile revision 0
+  chain spectral revision 0
+  chain epie_engine revision 0
 fi
-wait
 
 echo
 printf '%-34s %-5s %6s  %s\n' step result s note
