@@ -97,6 +97,19 @@ r12c      70% input budget on ``ew_`` and ``cfg_``  (synthesis  -
 r12d      r12a with ECO rounds, padding, taps      -6.6        -10.7
 ========  =======================================  ==========  ========
 
+The whole sign-off run of that layout (spectral-base2) passed 25 checks
+and failed two::
+
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.011779 ns (at least 0), ew_data[76] to ew_data_q[76]$_DFF_P_/D; 57 of 39441 endpoints miss, by 0.2206 ns in all
+  FAIL  ir           1 of 2 items passed
+        fail drop/VDD: 1.0564 % (at most 1), 7.39 mV at clkbuf_leaf_258_clk (89.1, 25.11)
+  SIGNOFF FAIL spectral-base (not signed off): 25 passed; failed: ir, slack
+
+The flow's own extraction read +0.7 ps on those input ports, so sign-off
+sees them about 12 ps worse, more than the ECO's 10 ps margin, which the
+repair did not reach. Both misses are listed.
+
 In r11 the ECO kept the delay cells of hold padding on the input paths,
 because its setup repair left out the closing of near misses. With them,
 a plain buffer met setup and hold on the same path. Holding the exit-wave

@@ -20,8 +20,8 @@ from the `signoff` command's whole run named there.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +8.1 ps at sign-off (tile-base6); `spectral` base 0 in the flow; top -202 ps at global route | r12 |
-| hold, fast corner (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps at sign-off; `spectral` 0 in the flow; top 0 at global route | r12 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +8.1 ps at sign-off (tile-base6); `spectral` base -11.8 ps at sign-off (spectral-base2), 0 in the flow; top -202 ps at global route | r12 |
+| hold, fast corner (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps at sign-off; `spectral` +6.3 ps at sign-off; top 0 at global route | r12 |
 | throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain` |
 | utilization, base outline | 60% a partition | routed: `obj_tile` 55.2% (macro-limited), `spectral` 59.6% | r12 |
@@ -29,7 +29,7 @@ from the `signoff` command's whole run named there.
 | channels between partitions | <= 12 um | 12 um | floorplan check |
 | SLVT share | <= 35% of cells | routed: `obj_tile` 33.0%, `spectral` 33.0% | r12 |
 | scan chains | <= 2,500 flops | tile 1,505; shift simulation passes on the routed tile and `spectral` | r12, CI |
-| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` under 1% at sign-off; others not analysed | r12 |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` under 1% at sign-off; `spectral` 1.056% (VDD); top not analysed | r12 |
 | coverage | 90% of lines and branches | `obj_tile` 96.5% / 100%, `spectral` 99.8% / 98.4%, top 98.9% / 98.5% | r12 |
 | size | about 310,000 cells, 92 SRAMs | 237,489 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 38,122); 92 SRAMs | r11 |
 | sign-off | SIGNOFF PASS at every level, both outlines | see below | r12 |
@@ -47,15 +47,19 @@ Closed:
 - `obj_tile`, base outline: the whole sign-off run tile-base6 passes every
   check it judges: `SIGNOFF PASS obj_tile-base: 27 passed`. Its
   figures are in `runs/signoff.csv`.
-- `spectral`, base outline: routed with no router violation, setup and
-  hold met in the flow's own extraction. No whole sign-off run of it has
-  finished since these changes.
 - The mutant check at the top passes again: Yosys's reading of the frame
   buffers differed from the simulator's until their part-selects were
   written with constant offsets.
 
 Open (every miss is in `signoff/pending` with its figure):
 
+- `spectral`, base outline, routes with no router violation and meets
+  setup and hold in the flow's own extraction, but its whole sign-off run
+  spectral-base2 misses setup by 11.8 ps on 57 exit-wave input ports
+  (TNS -221 ps) and static drop by a little (1.056% on VDD at a clock leaf
+  buffer). Its other 25 checks pass, DRC, LVS, gate-level runs, coverage
+  and mutants among them: `SIGNOFF FAIL spectral-base: 25 passed; failed:
+  ir, slack`. Its figures are in `runs/signoff.csv`.
 - The top routes globally with no overflow, but its detailed route leaves
   5,160 violations, nearly all at the partitions' pins, which stop the
   ECO's extraction. Setup is -202 ps at global route (the unload registers
