@@ -73,8 +73,10 @@ Runs that do not repeat
 A rebuild from a clean clone placed the tile with 33,583 cells, where the
 signed-off layout had 33,969, although every input of the placement stage
 had the same checksum. Two placements started side by side from the same
-floorplan gave 33,583 both times, so the signed-off layout is the odd one,
-and we have not found what differed. The clean rebuild's ECO left two
+floorplan gave 33,583 both times, and so did three rebuilds from clean
+clones, which also ended ``spectral`` at -8.7 ps in the flow. The
+signed-off layout is the odd one, made in a working build folder, and we
+have not found what differed. The clean rebuild's ECO left two
 Lef58EolKeepOut violations on M2 at one flop, which taking the net and the
 flop's other nets off and routing them again did not clear. That is listed
 in ``signoff/pending``.

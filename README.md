@@ -73,9 +73,12 @@ Open (every miss is in `signoff/pending` with its figure):
   timing), and case R2 (the published clock arrival, `make port-latency`),
   wait for a routed top.
 - RTL freeze is not declared.
-- Layout runs do not repeat exactly. A clean rebuild placed the tile with
-  33,583 cells where the signed-off layout had 33,969, from stage inputs
-  with the same checksums, and its ECO left 2 router violations on M2.
+- The signed-off layouts are not what make rebuilds from a clean
+  checkout. Three clean rebuilds agree with each other, but they placed the
+  tile with 33,583 cells where the signed-off layout, from a working build
+  folder, had 33,969, from stage inputs with the same checksums; their ECO
+  left 2 router violations on M2, and their `spectral` ends at -8.7 ps in
+  the flow. The cause is not found.
 
 ## Building and testing
 
