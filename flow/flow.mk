@@ -205,6 +205,7 @@ IMAGE_STAGE ?= final
 doc-images:
 	$(MAKE) doc-image LEVEL=epie_engine OUTLINE=base IMAGE_WIDTH=1200 IMAGE_STAGE=cts
 	$(MAKE) doc-image LEVEL=obj_tile OUTLINE=base IMAGE_WIDTH=1200
+	$(MAKE) doc-image LEVEL=obj_tile OUTLINE=revision IMAGE_WIDTH=1200
 	$(MAKE) doc-image LEVEL=spectral OUTLINE=base IMAGE_WIDTH=1800
 
 doc-image: $(STAGE_DIR)/$(IMAGE_STAGE).odb
