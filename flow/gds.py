@@ -113,7 +113,10 @@ def main():
     if empty:
         print(f"gds: {len(empty)} cells have no shapes: {' '.join(empty[:20])}", file=sys.stderr)
         return 1
-    layout.write(args.out)
+    # Without time stamps, the same layout gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.out}, top cell {top.name}, {sum(1 for _ in layout.each_cell())} cells, "
           f"{sum(1 for _ in top.each_inst())} instances")
     return 0

@@ -13,10 +13,6 @@ eco: $(STAGE_DIR)/eco.odb
 final: $(STAGE_DIR)/final.odb
 gds: $(STAGE_DIR)/final.gds
 
-# From the clock tree on, setup is repaired at the slow corner and hold at
-# both.
-$(STAGE_DIR)/cts.odb $(STAGE_DIR)/route.odb $(STAGE_DIR)/droute.odb $(STAGE_DIR)/eco.odb $(STAGE_DIR)/final.odb: export STAGE_CORNERS = slow fast
-
 $(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/place.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/cts.tcl flow/scan.tcl \
     $(PLACE_OPTIONS_HOOK) $(CTS_HOOK) $(DESIGN_REPAIR_HOOK) $(BLOCK_FAST_LIBS) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
