@@ -126,8 +126,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # later in every domain that it clears. Synthesis folds the pin into the
 # synchronized reset, so its direct paths need only settle before that
 # release: outside budget plus two periods of the fastest clock reached.
-# Hold does not apply.
-set_max_delay [expr {$core_test + 2 * $period}] -ignore_clock_latency -from [get_ports rst_n]
+# Hold does not apply. Both ends keep their clock latency: the input delay
+# counts from the register at the mean arrival (about 1.1 ns at the slow
+# corner), and with the capture latency ignored that delay alone took the
+# release's two periods down to 0.38 ns.
+set_max_delay [expr {$core_test + 2 * $period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay [expr {$register + 2 * $period}] -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay [expr {$register + 2 * $period}] -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
