@@ -5,15 +5,7 @@ source flow/setup.tcl
 open_stage droute
 set_wire_rc -clock -layer M5
 
-# Extraction reaches the timer through a SPEF, as in OpenROAD
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::stage_dir/eco.spef
-  read_spef $::stage_dir/eco.spef
-}
-
-extract
+extract eco
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -41,17 +33,27 @@ proc repair_round {round} {
   detailed_route -output_drc $::stage_dir/eco_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] -verbose 1
   puts "eco: round $round, detailed route [expr {[clock seconds] - $start}] s"
-  extract
+  extract eco
 }
 
 # The wires of a round's changes can take back a few picoseconds, so a
-# second and a third round follow while an end still misses.
+# second and a third round follow while an end still misses, and while the
+# last round gained: in spectral, rounds that repeated -15.3 ps only cost
+# another route each.
+set last_setup ""
+set last_hold ""
 for {set round 1} {$round <= 3} {incr round} {
   repair_round $round
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   puts [format "eco: round %d, setup %.1f ps, hold %.1f ps" $round $setup $hold]
   if {$setup >= 0 && $hold >= 0} break
+  if {$last_setup ne "" && $setup <= $last_setup + 0.1 && $hold <= $last_hold + 0.1} {
+    puts "eco: round $round gained nothing, no further round"
+    break
+  }
+  set last_setup $setup
+  set last_hold $hold
 }
 
 report_checks -path_delay max -group_path_count 5 -format end

@@ -1,7 +1,7 @@
 # Fill, extraction and the level's final views
 
 source flow/setup.tcl
-open_stage eco
+open_stage holds
 
 # Every free site gets a filler, as the deck wants full rows. A gap takes
 # a filler of its neighbours' threshold, so each has its own set.
@@ -21,10 +21,7 @@ write_verilog $stage_dir/final.v
 write_verilog -include_pwr_gnd $stage_dir/final_pg.v
 
 # Timing on extracted parasitics, at the slow corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/final.spef
-read_spef $stage_dir/final.spef
+extract final
 set_propagated_clock [all_clocks]
 report_clock_skew
 report_checks -path_delay max -group_path_count 5 -format end

@@ -116,13 +116,14 @@ $(NETLIST): $(LEVEL_DIR)/synth.inputs
 
 # Layout stages. Each loads the slow and the fast corner: design-rule
 # repair meets both corners' limits, setup is repaired at the slow corner
-# and, from the clock tree on, hold at both. The value is set on every
-# stage's database and input list, and counted among the inputs: make hands
-# a target's own variables on to its prerequisites, and when only the
-# later stages set it, a placement reached through them loaded two corners
-# and one made by 'make place' loaded one, from the same inputs.
+# and, from the clock tree on, hold at both. The stages after the ECO load
+# one corner each (flow/route.mk). The value is set on every stage's
+# database and input list, and counted among the inputs: make hands a
+# target's own variables on to its prerequisites, and when only the later
+# stages set it, a placement reached through them loaded two corners and
+# one made by 'make place' loaded one, from the same inputs.
 STAGE_SETTINGS := PNR_VERSION THREADS LEVEL OUTLINE DONT_USE_CELLS SLOW_LIBS MACRO_LIBS ROUTING_LAYERS STAGE_CORNERS
-LAYOUT_STAGES := floorplan pdn place cts route droute eco final
+LAYOUT_STAGES := floorplan pdn place cts route droute eco
 $(foreach stage,$(LAYOUT_STAGES),$(STAGE_DIR)/$(stage).inputs $(STAGE_DIR)/$(stage).odb): export STAGE_CORNERS = slow fast
 COMMON_SCRIPTS := flow/setup.tcl
 

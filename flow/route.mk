@@ -4,12 +4,14 @@
 CTS_HOOK ?=
 export CTS_HOOK
 
-.PHONY: cts route droute eco final gds
+.PHONY: cts route droute eco ports holds final gds
 
 cts: $(STAGE_DIR)/cts.odb
 route: $(STAGE_DIR)/route.odb
 droute: $(STAGE_DIR)/droute.odb
 eco: $(STAGE_DIR)/eco.odb
+ports: $(STAGE_DIR)/ports.odb
+holds: $(STAGE_DIR)/holds.odb
 final: $(STAGE_DIR)/final.odb
 gds: $(STAGE_DIR)/final.gds
 
@@ -26,7 +28,19 @@ $(STAGE_DIR)/droute.inputs: $(STAGE_DIR)/route.odb $(COMMON_SCRIPTS) flow/droute
 $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/droute.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/eco.tcl $(DESIGN_REPAIR_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
 
-$(STAGE_DIR)/final.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/final.tcl FORCE
+# Setup again with the slow corner alone and hold with the fast corner
+# alone, as sign-off times them. The final views and their setup figures
+# come from the slow corner, the hold figures from the holds stage.
+$(STAGE_DIR)/ports.inputs $(STAGE_DIR)/ports.odb: export STAGE_CORNERS = slow
+$(STAGE_DIR)/ports.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/ports.tcl FORCE
+	$(call input_sums,$(STAGE_SETTINGS))
+
+$(STAGE_DIR)/holds.inputs $(STAGE_DIR)/holds.odb: export STAGE_CORNERS = fast
+$(STAGE_DIR)/holds.inputs: $(STAGE_DIR)/ports.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/holds.tcl FORCE
+	$(call input_sums,$(STAGE_SETTINGS))
+
+$(STAGE_DIR)/final.inputs $(STAGE_DIR)/final.odb: export STAGE_CORNERS = slow
+$(STAGE_DIR)/final.inputs: $(STAGE_DIR)/holds.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/final.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
 
 $(STAGE_DIR)/final.v $(STAGE_DIR)/final.def: $(STAGE_DIR)/final.odb ;

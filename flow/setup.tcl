@@ -38,7 +38,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Reads the last stage's database and the level's constraints.
 proc open_stage {stage} {
   read_db $::stage_dir/$stage.odb
-  if {$stage in {cts route droute eco final}} {
+  if {$stage in {cts route droute eco ports holds final}} {
     set ::clock_tree_built 1
   }
   read_sdc $::env(SDC_FILE)
@@ -62,6 +62,14 @@ proc repair_design_rules {} {
     repair_design
   }
   set_case_analysis 0 $test_inputs
+}
+
+# Extraction reaches the timer through a SPEF, as in OpenROAD
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::stage_dir/$name.spef
+  read_spef $::stage_dir/$name.spef
 }
 
 # Writes the database, and a DEF for sign-off's early run and the pictures.

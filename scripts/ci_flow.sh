@@ -58,10 +58,11 @@ stage_slack() {
   return $status
 }
 
-# The router's violations after the ECO, counted from its report
+# The router's violations after the ECO and the single-corner repairs,
+# counted from the last report
 router_drc() {
   local level=$1 outline=$2
-  local report=build/$level/$outline/eco_drc.rpt
+  local report=build/$level/$outline/holds_drc.rpt
   [[ -f $report ]] || { echo "no report $report"; return 1; }
   local count
   count=$(grep -c "violation type" "$report")
@@ -78,7 +79,7 @@ unrouted=0
 routing() {
   local level=$1 outline=$2
   shift 2
-  make eco "$@" && return 0
+  make holds "$@" && return 0
   local dir=build/$level/$outline
   if grep -q "global route overflows" $dir/route.log 2>/dev/null; then
     pending "$level" "$outline" route overflow || return 1
@@ -157,6 +158,7 @@ chain() {
   step "drc-$id" router_drc $level $outline &&
   step "final-$id" make final gds $make_options &&
   step "slack-final-$id" stage_slack $level $outline final &&
+  step "slack-holds-$id" stage_slack $level $outline holds &&
   step "scan-shift-$id" scan_shift $level $outline &&
   step "equiv-final-$id" equivalence equiv-final $make_options
 }

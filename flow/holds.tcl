@@ -1,0 +1,32 @@
+# Hold at the fast corner alone, after the slow corner's setup repair
+#
+# Port budgets count from the register nearest the fast corner's own mean
+# arrival here, as sign-off times hold. The repair only pads ends that miss
+# by this view; a layout that meets hold leaves the stage as it came.
+
+source flow/setup.tcl
+open_stage ports
+set_wire_rc -clock -layer M5
+
+
+extract holds
+set hold [sta::worst_slack -min]
+puts [format "holds: hold %.1f ps at the fast corner alone" $hold]
+if {$hold < 0} {
+  report_checks -path_delay min -group_path_count 10 -format end
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 3
+  detailed_placement
+  check_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $stage_dir/holds_drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] -verbose 1
+  extract holds
+  puts [format "holds: hold %.1f ps after repair" [sta::worst_slack -min]]
+} else {
+  file copy -force $stage_dir/ports_drc.rpt $stage_dir/holds_drc.rpt
+}
+
+report_checks -path_delay min -group_path_count 5 -format end
+report_stage holds
+save_stage holds
