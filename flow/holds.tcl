@@ -15,7 +15,7 @@ puts [format "holds: hold %.1f ps at the fast corner alone" $hold]
 if {$hold < 0} {
   report_checks -path_delay min -group_path_count 10 -format end
   global_route -start_incremental
-  repair_timing -hold -hold_margin 3
+  repair_timing -hold -hold_margin 5
   detailed_placement
   check_placement
   global_route -end_incremental -allow_congestion

@@ -1,4 +1,4 @@
-# Setup at the slow corner alone, after the ECO
+# Setup and hold at the slow corner alone, after the ECO
 #
 # Port budgets count from the register nearest the mean clock arrival. With
 # the slow and the fast corner in one session, that register is the one
@@ -8,8 +8,9 @@
 # choice made hold at the fast corner look 30 ps worse than sign-off read
 # it, so those ports carried delay cells that sign-off did not need. This
 # stage loads the slow corner only. On input paths that miss setup it
-# takes the hold delay cells out, repairs setup and routes what changed;
-# the next stage repairs hold with the fast corner alone.
+# takes the hold delay cells out, repairs setup to 5 ps, since sign-off
+# read some exit-wave ports 1 ps worse than this extraction, and routes
+# what changed; the next stage repairs hold with the fast corner alone.
 
 source flow/setup.tcl
 open_stage eco
@@ -17,8 +18,9 @@ set_wire_rc -clock -layer M5
 
 extract ports
 set setup [sta::worst_slack -max]
-puts [format "ports: setup %.1f ps at the slow corner alone" $setup]
-if {$setup < 0} {
+set hold [sta::worst_slack -min]
+puts [format "ports: setup %.1f ps, hold %.1f ps at the slow corner alone" $setup $hold]
+if {$setup < 5 || $hold < 0} {
   report_checks -path_delay max -group_path_count 10 -format end
   global_route -start_incremental
 
@@ -38,14 +40,22 @@ if {$setup < 0} {
   if {[llength $delay_cells] > 0} {
     remove_buffers {*}$delay_cells
   }
+  if {$::env(PORTS_OPTIONS_HOOK) ne ""} {
+    source $::env(PORTS_OPTIONS_HOOK)
+  }
   repair_timing -setup -setup_margin 5
+
+  # Hold at this corner too: with the delay cells gone, an exit-wave input
+  # missed hold by 0.8 ps at the slow corner in sign-off, where the tree's
+  # variation is largest.
+  repair_timing -hold -hold_margin 5
   detailed_placement
   check_placement
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $stage_dir/ports_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] -verbose 1
   extract ports
-  puts [format "ports: setup %.1f ps after repair" [sta::worst_slack -max]]
+  puts [format "ports: setup %.1f ps, hold %.1f ps after repair" [sta::worst_slack -max] [sta::worst_slack -min]]
 } else {
   file copy -force $stage_dir/eco_drc.rpt $stage_dir/ports_drc.rpt
 }

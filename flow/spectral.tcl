@@ -38,15 +38,16 @@ place_edge_pins [sorted_ports {cfg_* clk ew_* rst_n scan_en scan_in* test_mode}]
 place_edge_pins [sorted_ports {df_* scan_out*}] south M5 $second 0.192
 
 # Port registers stand next to their pins, clear of the macros' halo: the
-# command and reset registers in the first channel, the difference
-# registers in the second and the amplitude registers under the north pins.
-# The exit-wave registers are left to the placer. Held in the first channel
-# beside their pins, the 271 of them at eight lanes missed by up to 19 ps.
+# command, reset and exit-wave registers in the first channel, the
+# difference registers in the second and the amplitude registers under the
+# north pins. Left to the placer, the exit-wave registers stood up to 90 um
+# from their pins, towards the frame buffers, and their inputs missed setup
+# by 15 ps at the slow corner.
 set core_height [expr {[[[ord::get_db_block] getCoreArea] yMax] / 1000.0}]
 set first_channel 16.72
 set second_channel [expr {3 * 16.72 + $channel}]
 set port_register_boxes [list \
-  {cfg_* rst_n} [list [expr {$first_channel + 2}] 0 [expr {$first_channel + $channel - 2}] 20] \
+  {cfg_* rst_n ew_*} [list [expr {$first_channel + 2}] 0 [expr {$first_channel + $channel - 2}] 20] \
   df_* [list [expr {$second_channel + 2}] 0 [expr {$second_channel + $channel - 2}] 20] \
   amp_* [list [expr {$first_channel + 2}] [expr {$core_height - 20}] [expr {$first_channel + $channel - 2}] $core_height]]
 
