@@ -19,9 +19,6 @@ PLACE_OPTIONS_HOOK := tools/place_options.tcl
 # Clock tree: the builder's own skew bound
 CTS_HOOK := tools/cts_options.tcl
 
-# Prices of the setup repair after the ECO
-PORTS_OPTIONS_HOOK := tools/ports_options.tcl
-
 # Equivalence with the RTL: tools/equiv.sh LEVEL NETLIST WORK_DIR [scan]
 EQUIV_RUN = bash tools/equiv.sh
 
