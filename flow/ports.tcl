@@ -40,9 +40,6 @@ if {$setup < 5 || $hold < 0} {
   if {[llength $delay_cells] > 0} {
     remove_buffers {*}$delay_cells
   }
-  if {$::env(PORTS_OPTIONS_HOOK) ne ""} {
-    source $::env(PORTS_OPTIONS_HOOK)
-  }
   repair_timing -setup -setup_margin 5
 
   # Hold at this corner too: with the delay cells gone, an exit-wave input

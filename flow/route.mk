@@ -2,8 +2,7 @@
 #   make final LEVEL=obj_tile OUTLINE=base
 
 CTS_HOOK ?=
-PORTS_OPTIONS_HOOK ?=
-export CTS_HOOK PORTS_OPTIONS_HOOK
+export CTS_HOOK
 
 .PHONY: cts route droute eco ports holds final gds
 
@@ -33,7 +32,7 @@ $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/droute.odb $(SDC_FILE) $(COMMON_SCRIPTS) f
 # alone, as sign-off times them. The final views and their setup figures
 # come from the slow corner, the hold figures from the holds stage.
 $(STAGE_DIR)/ports.inputs $(STAGE_DIR)/ports.odb: export STAGE_CORNERS = slow
-$(STAGE_DIR)/ports.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/ports.tcl $(PORTS_OPTIONS_HOOK) FORCE
+$(STAGE_DIR)/ports.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/ports.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS))
 
 $(STAGE_DIR)/holds.inputs $(STAGE_DIR)/holds.odb: export STAGE_CORNERS = fast
