@@ -13,8 +13,9 @@ PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
 # layout tool's own option for ports under case analysis
 DESIGN_REPAIR_HOOK := tools/design_repair.tcl
 
-# Prices of repair at placement
-PLACE_OPTIONS_HOOK := tools/place_options.tcl
+# Prices of repair at placement. A level with corridor layers (the top)
+# takes its own settings, which also hold the corridor nets to them.
+PLACE_OPTIONS_HOOK = $(if $(CORRIDOR_LAYERS),tools/top_place_options.tcl,tools/place_options.tcl)
 
 # Clock tree: the builder's own skew bound
 CTS_HOOK := tools/cts_options.tcl
