@@ -53,6 +53,9 @@ CLOCKS_epie_engine := clk reg_clk
 PLACE_DENSITY_obj_tile ?= 0.60
 PLACE_DENSITY_spectral ?= 0.60
 PLACE_DENSITY_epie_engine ?= 0.60
+# The top's nets at the tiles' pins, and its core reset, run along the
+# corridor. They keep to M4 and up, so that each long run takes M4 or M6.
+CORRIDOR_LAYERS_epie_engine := M4-M7
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILE := constraints/$(LEVEL).sdc
@@ -68,6 +71,7 @@ export BLOCK_LEFS BLOCK_LIBS DONT_USE_CELLS SDC_FILE STAGE_DIR NETLIST
 export SCAN_CHAINS := $(SCAN_CHAINS_$(LEVEL))
 export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL))
 export ROUTING_LAYERS := $(ROUTING_LAYERS_$(LEVEL))
+export CORRIDOR_LAYERS := $(CORRIDOR_LAYERS_$(LEVEL))
 DESIGN_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
 export DESIGN_REPAIR_HOOK PLACE_OPTIONS_HOOK
@@ -134,9 +138,10 @@ $(STAGE_DIR)/pdn.inputs: $(STAGE_DIR)/floorplan.odb $(SDC_FILE) $(COMMON_SCRIPTS
     flow/partition_grid.tcl flow/top_grid.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS))
 
+# Only a level with corridor layers counts them.
 $(STAGE_DIR)/place.inputs: $(STAGE_DIR)/pdn.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/place.tcl flow/scan.tcl \
     $(DESIGN_REPAIR_HOOK) $(PLACE_OPTIONS_HOOK) FORCE
-	$(call input_sums,$(STAGE_SETTINGS) SCAN_CHAINS PLACE_DENSITY)
+	$(call input_sums,$(STAGE_SETTINGS) SCAN_CHAINS PLACE_DENSITY $(if $(CORRIDOR_LAYERS),CORRIDOR_LAYERS))
 
 ifeq ($(OUTLINE),revision)
 $(LEVEL_DIR)/base/place.odb: FORCE
