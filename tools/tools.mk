@@ -11,7 +11,7 @@ PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
 
 # Design-rule repair at placement, global route and the ECO, with the
 # layout tool's own option for ports under case analysis
-DESIGN_REPAIR_HOOK := tools/design_repair.tcl
+DESIGN_REPAIR_HOOK = $(if $(CORRIDOR_LAYERS),tools/top_design_repair.tcl,tools/design_repair.tcl)
 
 # Prices of repair at placement. A level with corridor layers (the top)
 # takes its own settings, which also hold the corridor nets to them.
