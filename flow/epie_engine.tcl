@@ -65,6 +65,35 @@ place_edge_pins [concat [sorted_ports scan_in*] [sorted_ports scan_out*]] west M
 set next [place_edge_pins {reg_clk reg_rst_n} west M4 [expr {$corridor + 2.0}] 0.096]
 place_edge_pins [sorted_ports {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}] west M4 [expr {$next + 0.5}] 0.096
 
+# Hub registers of the tiles. Each tile's stand in the corridor on its side
+# of the hub. Left to the placer, those of u_tile2 and u_tile3 stood west of
+# the hub near their fan-in, 100 um further from hops that have about
+# 360 ps, and some of u_tile0's stood under spectral. Those of the eastern
+# tiles stand past spectral's ew_ and df_ pins (610 to 709 um): at the
+# hub's east edge, among the mouths of those buses, global route overflowed
+# on 548 edges. Those of the western tiles keep clear of the corner below.
+# The scan swap makes new flops, so it runs here, ahead of the regions, and
+# the floorplan's own swap then finds none left.
+swap_scan_flops [get_ports scan_en]
+proc keep_tile_registers {pattern box} {
+  set block [ord::get_db_block]
+  set region_name tile_registers_[llength [$block getRegions]]
+  set region [odb::dbRegion_create $block $region_name]
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * 1000)} }]
+  set group [odb::dbGroup_create $region $region_name]
+  set registers 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isSequential] && [regexp $pattern $name]} {
+      $group addInst $inst
+      incr registers
+    }
+  }
+  puts "tile registers: $registers in $region_name at $box"
+}
+keep_tile_registers {^(g_tile\[[01]\]\.|tile_rst_n\[[01]\])} {430.0 0 494.0 28.0}
+keep_tile_registers {^(g_tile\[[23]\]\.|tile_rst_n\[[23]\])} {720.0 0 790.0 28.0}
+
 # Tile u_tile1's pins drop into the corridor at the hub's west edge, where
 # the hub's registers for them crowd the corridor's upper half. Global
 # route overflowed there by one track (x 502 um, y 22 um), so the placer
