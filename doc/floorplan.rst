@@ -116,13 +116,20 @@ farthest tile pin, the last of ``u_tile3``, is 779 um east of the hub's edge
 at 580 um. At about 0.39 ps/um on M6 with repeaters that takes 300 ps,
 inside the 435 ps left.
 
-The placement estimate of the top is slower, because it takes the average
-wire values of all layers and the placer spreads the hub's registers along
-the corridor. Its worst path into ``u_tile3`` (``dn_probe``) spends 531 ps
-between the hub register's output and the pin and meets by 35 ps with ideal
-clocks, which does not yet cover the 60 ps of OCV. The corridor repeaters
-of the eastern tiles therefore need M6, and their hub registers need to stay
-at the hub.
+The nets at the tiles' ``dn_``, ``up_`` and ``rst_n`` pins, the repeaters
+on them and the core reset keep to M4-M7 (``CORRIDOR_LAYERS`` in
+``flow/flow.mk``), so every long run takes M4 or M6 and is priced so from
+placement on. Left to the platform's mean wire and to any layer, a hop of
+720 um to ``u_tile3`` took 14 buffers at about 0.7 ps/um.
+
+The hub's registers of each tile stand in a region of the corridor on its
+side of the hub: those of ``u_tile0`` and ``u_tile1`` at 430 to 494 um, and
+those of ``u_tile2`` and ``u_tile3`` at 720 to 790 um, past the mouths of
+``spectral``'s ``ew_`` and ``df_`` buses (610 to 709 um), where they
+overflowed global route. The registers' inputs come from the hub within a
+whole period. The placer had stood those of the eastern tiles west of the
+hub and some of ``u_tile0``'s under ``spectral``, 200 to 300 um further
+from their tiles.
 
 Stream ports are timed from the mean clock arrival at their port registers
 (north streams 300 ps, south streams 330 ps, register port 2.5 ns outside).
