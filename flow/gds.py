@@ -86,7 +86,9 @@ def main():
     top = layout.top_cell()
 
     # Each macro that a file holds gives up its LEF view for the first such
-    # layout, with the cells below it matched by name.
+    # layout, with the cells below it matched by name. A cell that an earlier
+    # import already met and kept (a via of the DEF that a partition's layout
+    # also holds) is left alone: cleared after that, it stayed empty.
     sources = {}
     for library in libraries:
         for cell in library.each_cell():
@@ -94,7 +96,7 @@ def main():
     imported = {}
     replaced = 0
     for cell in list(layout.each_cell()):
-        if cell.cell_index() != top.cell_index() and cell.name in sources:
+        if cell.cell_index() != top.cell_index() and cell.name in sources and cell.name not in imported:
             cell.clear()
             import_cell(layout, *sources[cell.name], imported)
             replaced += 1
