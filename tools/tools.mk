@@ -18,7 +18,7 @@ DESIGN_REPAIR_HOOK = $(if $(CORRIDOR_LAYERS),tools/top_design_repair.tcl,tools/d
 PLACE_OPTIONS_HOOK = $(if $(CORRIDOR_LAYERS),tools/top_place_options.tcl,tools/place_options.tcl)
 
 # Clock tree: the builder's own skew bound
-CTS_HOOK := tools/cts_options.tcl
+CTS_HOOK = $(if $(CORRIDOR_LAYERS),tools/top_cts_options.tcl,tools/cts_options.tcl)
 
 # Equivalence with the RTL: tools/equiv.sh LEVEL NETLIST WORK_DIR [scan]
 EQUIV_RUN = bash tools/equiv.sh
