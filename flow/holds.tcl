@@ -2,7 +2,9 @@
 #
 # Port budgets count from the register nearest the fast corner's own mean
 # arrival here, as sign-off times hold. The repair only pads ends that miss
-# by this view; a layout that meets hold leaves the stage as it came.
+# by this view, and keeps no margin: with 5 ps it gave the delay cell of
+# spectral's ew_data[67] back, which then missed setup by 4.8 ps in
+# sign-off. A layout that meets hold leaves the stage as it came.
 
 source flow/setup.tcl
 open_stage ports
@@ -15,7 +17,7 @@ puts [format "holds: hold %.1f ps at the fast corner alone" $hold]
 if {$hold < 0} {
   report_checks -path_delay min -group_path_count 10 -format end
   global_route -start_incremental
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 0
   detailed_placement
   check_placement
   global_route -end_incremental -allow_congestion

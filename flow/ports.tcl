@@ -16,36 +16,81 @@ source flow/setup.tcl
 open_stage eco
 set_wire_rc -clock -layer M5
 
+# Input ports whose net reaches logic other than a buffer or an inverter.
+# Placement's logic rebuilding took the buffer of spectral's amp_valid into
+# an AND2, and sign-off asks for a buffer at every port.
+proc unbuffered_inputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|HB|INV)} [$master getName]] && ![$master isBlock]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
 extract ports
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "ports: setup %.1f ps, hold %.1f ps at the slow corner alone" $setup $hold]
-if {$setup < 5 || $hold < 0} {
+set unbuffered [unbuffered_inputs]
+puts [format "ports: setup %.1f ps, hold %.1f ps at the slow corner alone, %d inputs without a buffer" \
+  $setup $hold [llength $unbuffered]]
+if {$setup < 5 || $hold < 0 || [llength $unbuffered] > 0} {
   report_checks -path_delay max -group_path_count 10 -format end
   global_route -start_incremental
+  foreach bterm $unbuffered {
+    set box [$bterm getBBox]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name input_port
+  }
 
-  # Delay cells of hold repair on input paths that miss
+  # Delay cells on input paths within 12 ps of missing setup come out, or
+  # become a plain buffer where one stands alone at its port. Sign-off
+  # counts the port budgets from a register about 10 ps later than this
+  # extraction does (384.0 against 374.4 ps in spectral), so its inputs
+  # read that much worse: cfg_cmd_pass[0] met by 2.6 ps here and missed by
+  # 4.0 ps there, with a 54 ps delay cell on its path. Hold is repaired
+  # below and in the next stage, where it needs them.
   set delay_cells {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  set port_cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max 12 -group_path_count 10000 -endpoint_path_count 1] {
     if {![get_property [get_property $path startpoint] is_port]} continue
     foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell ne "" && [string match hold* [get_full_name $cell]]} {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      set cell [get_cells -of_objects $pin]
+      if {![string match HB* [get_property $cell ref_name]]} continue
+      if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] > 0} {
+        lappend port_cells [get_full_name $cell]
+      } else {
         lappend delay_cells [get_full_name $cell]
       }
     }
   }
   set delay_cells [lsort -unique $delay_cells]
-  puts "ports: [llength $delay_cells] hold delay cells taken off input paths that miss setup"
+  set port_cells [lsort -unique $port_cells]
+  puts "ports: [llength $delay_cells] delay cells taken off and [llength $port_cells] made buffers on input paths within 12 ps"
   if {[llength $delay_cells] > 0} {
     remove_buffers {*}$delay_cells
+  }
+  foreach cell $port_cells {
+    regexp {_ASAP7_75t_(\w+)$} [get_property [get_cells $cell] ref_name] -> threshold
+    replace_cell [get_cells $cell] [get_lib_cells */BUFx2_ASAP7_75t_$threshold]
   }
   repair_timing -setup -setup_margin 5
 
   # Hold at this corner too: with the delay cells gone, an exit-wave input
   # missed hold by 0.8 ps at the slow corner in sign-off, where the tree's
-  # variation is largest.
-  repair_timing -hold -hold_margin 5
+  # variation is largest. No margin here, since sign-off reads the inputs'
+  # hold as much better as it reads their setup worse: a margin of 5 ps
+  # gave ew_data[67] its delay cell back and -4.8 ps of setup.
+  repair_timing -hold -hold_margin 0
   detailed_placement
   check_placement
   global_route -end_incremental -allow_congestion
