@@ -53,6 +53,14 @@ CLOCKS_epie_engine := clk reg_clk
 PLACE_DENSITY_obj_tile ?= 0.60
 PLACE_DENSITY_spectral ?= 0.60
 PLACE_DENSITY_epie_engine ?= 0.60
+# The partitions repair their ports once more with one corner loaded at a
+# time (flow/ports.tcl, flow/holds.tcl). At the top that took setup from
+# +14.0 to -49.2 ps and hold at the fast corner from -0.7 to -23.3 ps in
+# sign-off's timing (runs top-slack-2 and top-slack-s2), so its stages only
+# report there.
+SINGLE_CORNER_REPAIR_obj_tile := 1
+SINGLE_CORNER_REPAIR_spectral := 1
+SINGLE_CORNER_REPAIR_epie_engine := 0
 # The top's nets at the tiles' pins, and its core reset, run along the
 # corridor. They keep to M4 and up, so that each long run takes M4 or M6.
 CORRIDOR_LAYERS_epie_engine := M4-M7
@@ -72,6 +80,7 @@ export SCAN_CHAINS := $(SCAN_CHAINS_$(LEVEL))
 export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL))
 export ROUTING_LAYERS := $(ROUTING_LAYERS_$(LEVEL))
 export CORRIDOR_LAYERS := $(CORRIDOR_LAYERS_$(LEVEL))
+export SINGLE_CORNER_REPAIR := $(SINGLE_CORNER_REPAIR_$(LEVEL))
 DESIGN_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
 export DESIGN_REPAIR_HOOK PLACE_OPTIONS_HOOK

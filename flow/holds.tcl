@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 extract holds
 set hold [sta::worst_slack -min]
 puts [format "holds: hold %.1f ps at the fast corner alone" $hold]
-if {$hold < 0} {
+if {$::env(SINGLE_CORNER_REPAIR) && $hold < 0} {
   report_checks -path_delay min -group_path_count 10 -format end
   global_route -start_incremental
   repair_timing -hold -hold_margin 0

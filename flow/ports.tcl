@@ -18,12 +18,15 @@ set_wire_rc -clock -layer M5
 
 # Input ports whose net reaches logic other than a buffer or an inverter.
 # Placement's logic rebuilding took the buffer of spectral's amp_valid into
-# an AND2, and sign-off asks for a buffer at every port.
+# an AND2, and sign-off asks for a buffer at every port. The test controls
+# are left out: their trees come from design-rule repair, and sign-off
+# passed the tile with a few scan enables and clock gates on the pin's net.
 proc unbuffered_inputs {} {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {scan_en test_mode}} continue
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {![regexp {^(BUF|HB|INV)} [$master getName]] && ![$master isBlock]} {
@@ -41,7 +44,7 @@ set hold [sta::worst_slack -min]
 set unbuffered [unbuffered_inputs]
 puts [format "ports: setup %.1f ps, hold %.1f ps at the slow corner alone, %d inputs without a buffer" \
   $setup $hold [llength $unbuffered]]
-if {$setup < 5 || $hold < 0 || [llength $unbuffered] > 0} {
+if {$::env(SINGLE_CORNER_REPAIR) && ($setup < 5 || $hold < 0 || [llength $unbuffered] > 0)} {
   report_checks -path_delay max -group_path_count 10 -format end
   global_route -start_incremental
   foreach bterm $unbuffered {

@@ -33,11 +33,11 @@ $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/droute.odb $(SDC_FILE) $(COMMON_SCRIPTS) f
 # come from the slow corner, the hold figures from the holds stage.
 $(STAGE_DIR)/ports.inputs $(STAGE_DIR)/ports.odb: export STAGE_CORNERS = slow
 $(STAGE_DIR)/ports.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/ports.tcl FORCE
-	$(call input_sums,$(STAGE_SETTINGS))
+	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR)
 
 $(STAGE_DIR)/holds.inputs $(STAGE_DIR)/holds.odb: export STAGE_CORNERS = fast
 $(STAGE_DIR)/holds.inputs: $(STAGE_DIR)/ports.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/holds.tcl FORCE
-	$(call input_sums,$(STAGE_SETTINGS))
+	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR)
 
 $(STAGE_DIR)/final.inputs $(STAGE_DIR)/final.odb: export STAGE_CORNERS = slow
 $(STAGE_DIR)/final.inputs: $(STAGE_DIR)/holds.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/final.tcl FORCE
