@@ -136,8 +136,8 @@ $(NETLIST): $(LEVEL_DIR)/synth.inputs
 # stages set it, a placement reached through them loaded two corners and
 # one made by 'make place' loaded one, from the same inputs.
 STAGE_SETTINGS := PNR_VERSION THREADS LEVEL OUTLINE DONT_USE_CELLS SLOW_LIBS MACRO_LIBS ROUTING_LAYERS STAGE_CORNERS
-LAYOUT_STAGES := floorplan pdn place cts route droute eco
-$(foreach stage,$(LAYOUT_STAGES),$(STAGE_DIR)/$(stage).inputs $(STAGE_DIR)/$(stage).odb): export STAGE_CORNERS = slow fast
+TWO_CORNER_STAGES := floorplan pdn place cts route droute eco
+$(foreach stage,$(TWO_CORNER_STAGES),$(STAGE_DIR)/$(stage).inputs $(STAGE_DIR)/$(stage).odb): export STAGE_CORNERS = slow fast
 COMMON_SCRIPTS := flow/setup.tcl
 
 $(STAGE_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILE) $(COMMON_SCRIPTS) flow/floorplan.tcl flow/$(LEVEL).tcl \

@@ -28,7 +28,7 @@ if {[llength $corners] > 1} {
     }
   }
 } else {
-  foreach lib [corner_libs $corner] {
+  foreach lib [corner_libs $corners] {
     read_liberty $lib
   }
 }
