@@ -19,7 +19,7 @@ proc corner_libs {corner} {
   concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS) $block_libs
 }
 set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "slow"}]
-set corners [expr {[info exists ::env(STAGE_CORNERS)] ? $::env(STAGE_CORNERS) : $corner}]
+set corners [expr {[info exists ::env(STAGE_CORNERS)] && $::env(STAGE_CORNERS) ne "" ? $::env(STAGE_CORNERS) : $corner}]
 if {[llength $corners] > 1} {
   define_corners {*}$corners
   foreach name $corners {
