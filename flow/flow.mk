@@ -9,7 +9,7 @@ OUTLINE ?= base
 LEVEL_THREADS_obj_tile := 4
 LEVEL_THREADS_spectral := 8
 LEVEL_THREADS_epie_engine := 8
-THREADS ?= $(LEVEL_THREADS_$(LEVEL))
+THREADS := $(LEVEL_THREADS_$(LEVEL))
 LEVELS := obj_tile spectral epie_engine
 OUTLINES := base revision
 
@@ -138,18 +138,22 @@ $(NETLIST): $(LEVEL_DIR)/synth.inputs
 STAGE_SETTINGS := PNR_VERSION THREADS LEVEL OUTLINE DONT_USE_CELLS SLOW_LIBS MACRO_LIBS ROUTING_LAYERS STAGE_CORNERS
 TWO_CORNER_STAGES := floorplan pdn place cts route droute eco
 $(foreach stage,$(TWO_CORNER_STAGES),$(STAGE_DIR)/$(stage).inputs $(STAGE_DIR)/$(stage).odb): export STAGE_CORNERS = slow fast
-COMMON_SCRIPTS := flow/setup.tcl
+# Every stage reads the cells' LEF and, at the top, the partitions' views.
+# A placement once stayed on an older view of spectral's timing while the
+# stages after it took the new one, since only the floorplan and the clock
+# tree counted those views.
+COMMON_INPUTS := flow/setup.tcl $(CELL_LEFS) $(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS)
 
-$(STAGE_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILE) $(COMMON_SCRIPTS) flow/floorplan.tcl flow/$(LEVEL).tcl \
-    flow/pins.tcl flow/scan.tcl $(CELL_LEFS) $(BLOCK_LEFS) $(BLOCK_LIBS) FORCE
+$(STAGE_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILE) $(COMMON_INPUTS) flow/floorplan.tcl flow/$(LEVEL).tcl \
+    flow/pins.tcl flow/scan.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS))
 
-$(STAGE_DIR)/pdn.inputs: $(STAGE_DIR)/floorplan.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/pdn.tcl \
+$(STAGE_DIR)/pdn.inputs: $(STAGE_DIR)/floorplan.odb $(SDC_FILE) $(COMMON_INPUTS) flow/pdn.tcl \
     flow/partition_grid.tcl flow/top_grid.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS))
 
 # Only a level with corridor layers counts them.
-$(STAGE_DIR)/place.inputs: $(STAGE_DIR)/pdn.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/place.tcl flow/scan.tcl \
+$(STAGE_DIR)/place.inputs: $(STAGE_DIR)/pdn.odb $(SDC_FILE) $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl \
     $(DESIGN_REPAIR_HOOK) $(PLACE_OPTIONS_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) SCAN_CHAINS PLACE_DENSITY $(if $(CORRIDOR_LAYERS),CORRIDOR_LAYERS))
 
@@ -166,7 +170,7 @@ $(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.inputs
 # the top. CI's revision pass takes them from placement.
 ABSTRACT_STAGE ?= final
 export ABSTRACT_STAGE
-$(STAGE_DIR)/abstract.inputs: $(STAGE_DIR)/$(ABSTRACT_STAGE).odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/abstract.tcl FORCE
+$(STAGE_DIR)/abstract.inputs: $(STAGE_DIR)/$(ABSTRACT_STAGE).odb $(SDC_FILE) $(COMMON_INPUTS) flow/abstract.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS TYPICAL_LIBS ABSTRACT_STAGE)
 
 $(STAGE_DIR)/$(LEVEL).lef: $(STAGE_DIR)/abstract.inputs
@@ -226,7 +230,7 @@ equiv-final: $(STAGE_DIR)/final.v
 # where a level is not routed (IMAGE_STAGE=place)
 IMAGE_STAGE ?= final
 doc-images:
-	$(MAKE) doc-image LEVEL=epie_engine OUTLINE=base IMAGE_WIDTH=1200 IMAGE_STAGE=cts
+	$(MAKE) doc-image LEVEL=epie_engine OUTLINE=base IMAGE_WIDTH=1200
 	$(MAKE) doc-image LEVEL=obj_tile OUTLINE=base IMAGE_WIDTH=1200
 	$(MAKE) doc-image LEVEL=obj_tile OUTLINE=revision IMAGE_WIDTH=1200
 	$(MAKE) doc-image LEVEL=spectral OUTLINE=base IMAGE_WIDTH=1800

@@ -15,32 +15,32 @@ holds: $(STAGE_DIR)/holds.odb
 final: $(STAGE_DIR)/final.odb
 gds: $(STAGE_DIR)/final.gds
 
-$(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/place.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/cts.tcl flow/scan.tcl \
-    $(PLACE_OPTIONS_HOOK) $(CTS_HOOK) $(DESIGN_REPAIR_HOOK) $(BLOCK_FAST_LIBS) FORCE
+$(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/place.odb $(SDC_FILE) $(COMMON_INPUTS) flow/cts.tcl flow/scan.tcl \
+    $(PLACE_OPTIONS_HOOK) $(CTS_HOOK) $(DESIGN_REPAIR_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
 
-$(STAGE_DIR)/route.inputs: $(STAGE_DIR)/cts.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/route.tcl $(DESIGN_REPAIR_HOOK) FORCE
+$(STAGE_DIR)/route.inputs: $(STAGE_DIR)/cts.odb $(SDC_FILE) $(COMMON_INPUTS) flow/route.tcl $(DESIGN_REPAIR_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
 
-$(STAGE_DIR)/droute.inputs: $(STAGE_DIR)/route.odb $(COMMON_SCRIPTS) flow/droute.tcl FORCE
+$(STAGE_DIR)/droute.inputs: $(STAGE_DIR)/route.odb $(COMMON_INPUTS) flow/droute.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS))
 
-$(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/droute.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/eco.tcl $(DESIGN_REPAIR_HOOK) FORCE
+$(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/droute.odb $(SDC_FILE) $(COMMON_INPUTS) flow/eco.tcl $(DESIGN_REPAIR_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
 
 # Setup again with the slow corner alone and hold with the fast corner
 # alone, as sign-off times them. The final views and their setup figures
 # come from the slow corner, the hold figures from the holds stage.
 $(STAGE_DIR)/ports.inputs $(STAGE_DIR)/ports.odb: export STAGE_CORNERS = slow
-$(STAGE_DIR)/ports.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/ports.tcl FORCE
+$(STAGE_DIR)/ports.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_INPUTS) flow/ports.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR)
 
 $(STAGE_DIR)/holds.inputs $(STAGE_DIR)/holds.odb: export STAGE_CORNERS = fast
-$(STAGE_DIR)/holds.inputs: $(STAGE_DIR)/ports.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/holds.tcl FORCE
+$(STAGE_DIR)/holds.inputs: $(STAGE_DIR)/ports.odb $(SDC_FILE) $(COMMON_INPUTS) flow/holds.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR)
 
 $(STAGE_DIR)/final.inputs $(STAGE_DIR)/final.odb: export STAGE_CORNERS = slow
-$(STAGE_DIR)/final.inputs: $(STAGE_DIR)/holds.odb $(SDC_FILE) $(COMMON_SCRIPTS) flow/final.tcl FORCE
+$(STAGE_DIR)/final.inputs: $(STAGE_DIR)/holds.odb $(SDC_FILE) $(COMMON_INPUTS) flow/final.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
 
 $(STAGE_DIR)/final.v $(STAGE_DIR)/final.def: $(STAGE_DIR)/final.odb ;
