@@ -7,9 +7,10 @@ and who had only the requirements and the plan. A second set of cases came
 later from another reading of the plan. Each finding below is a failing case
 that could be shown on paper. The table keeps the fix that went into the
 specification and the test or run that covers it. Status is as of the
-commit that changes this file. A covered or fixed row names a run that
-passes now: the bench runs of r04, the Murphi models in ``model/murphi``
-and the synthesis of r01.
+commit that changes this file. A covered or fixed row names a run in which
+the case itself passes now, such as the bench runs of r04, the Murphi
+models in ``model/murphi`` and the synthesis of r01, even where that run
+fails on other items.
 
 First review
 ============
@@ -46,13 +47,16 @@ B1    serious   Tile cells do not fit at 60% and 66%.           Tiles 240 um wid
                                                                 clocks ahead of their flops, cells counted at   the floorplan derived from it (``spectral`` 410.4 um
                                                                 synthesis and as placed.                        wide at LANES = 4); the floorplan check in both
                                                                                                                 outlines (r09, r11)
-B2    serious   The top tree balanced at partition pins, not    Balance at the registers from the partitions'   Flat timing script across the hierarchy at the slow   open
-                at their registers, costs 300 ps on the         timing views; 75% of the period outside         and fast corners
-                corridor.                                       each partition port.
+B2    serious   The top tree balanced at partition pins, not    Balance at the registers from the partitions'   Flat timing across the hierarchy (r13): mean arrival  covered
+                at their registers, costs 300 ps on the         timing views; 75% of the period outside         at every partition's registers and the top's within
+                corridor.                                       each partition port.                            32 ps slow and 18 ps fast; its setup miss (-2.8 ps,
+                                                                                                                into ``spectral``) is listed
 B3    serious   A 100 um bump array gives about 7% drop.        Bumps 50 um apart, each feeding 16 um of its    Sign-off drop check at the top with those sources     open
-                                                                M9 strap.
-B4    moderate  The synchronized reset crosses 1,180 um in one  Synchronizer in the hub, registered again, and  Reset port paths in sign-off timing at every level    open
-                cycle.                                          a registered reset port in each partition.
+                                                                M9 strap.                                       (run top-s4): 7.69% against 2%, at ``spectral``'s
+                                                                                                                supply pins; listed
+B4    moderate  The synchronized reset crosses 1,180 um in one  Synchronizer in the hub, registered again, and  Reset port paths in sign-off timing at every level:   covered
+                cycle.                                          a registered reset port in each partition.      tile-base6, tile-rev2, spectral-base4; top-s4
+                                                                                                                (``rst_n`` +173 ps, ``reg_rst_n`` +735 ps)
 B5    moderate  The probe write-back works at one delay only.   The write-back lags its read by exactly 16      Probe-store assertion that no macro is read and       covered
                                                                 cycles and the hub-tile-hub loop is padded.     written in one cycle; ``workload`` throughput
 ====  ========  ==============================================  ==============================================  ====================================================  ========
@@ -66,9 +70,9 @@ case  severity  failing case                                    fix             
 R1    serious   Realigning each stream at its next frame end    After ``rst_n`` all three input streams are     Bench run ``reset_core``                              fixed
                 throws away a whole first load and pairs        drained until the host sets ``CTRL.RUN``; then
                 position k with frame k+1.                      each is taken from its first beat.
-R2    serious   Port delays counted from the ``clk`` pin leave  Port budgets count from the mean clock arrival  Sign-off timing with the mean-arrival reference;      open
-                389 ps for an output whose flop is clocked      at the port registers, and that latency is      latency figure in the integration notes
-                500 ps after the pin.                           published for both neighbours.
+R2    serious   Port delays counted from the ``clk`` pin leave  Port budgets count from the mean clock arrival  Sign-off timing of the top with the mean-arrival      fixed
+                389 ps for an output whose flop is clocked      at the registers, and that latency is           reference (top-s4); the arrival per corner in the
+                500 ps after the pin.                           published for both neighbours.                  integration notes (``make port-latency``, r13)
 R3    serious   The sweep-start position can be taken between   ``FACTORS_VALID``: a sweep-start position       Bench run ``batch_sweep``                             fixed
                 the host's two factor writes.                   waits for it and takes both factors at once.
 R4    serious   A core reset clears the done level of a         The handshake state, done level and read data   Bench run ``reset_core``                              fixed

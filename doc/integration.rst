@@ -14,10 +14,23 @@ Neighbours
 The frame pre-processor drives the amplitude and position streams from the
 north, and the host fabric the object streams from the south. Both must
 clock their interface registers at the engine's mean clock arrival at its
-port registers, because the port budgets (300 ps north, 330 ps south) are
+registers, because the port budgets (300 ps north, 330 ps south) are
 counted from that arrival and not from the ``clk`` pin. The arrival is
-published per corner with each release. It is open until the clock tree is
-built.
+published per corner with each release:
+
+==========  ========  ============  ============
+clock       corner    arrival (ps)  run
+==========  ========  ============  ============
+``clk``     slow      851.4         r13, ``make port-latency``
+``clk``     fast      549.2         r13
+``reg_clk`` slow      241.7         r13
+``reg_clk`` fast      156.1         r13
+==========  ========  ============  ============
+
+These come from the flow's extraction of the routed top in the base
+outline. Sign-off picks its reference register the same way from its own
+extraction, and in ``spectral`` that register was clocked about 10 ps later
+than the flow's, so a neighbour should allow 10 ps either side.
 
 The revised outline gives the frame pre-processor a strip 18.9 um deep along
 the whole north edge. North pins keep their order and x positions and move

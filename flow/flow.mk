@@ -54,10 +54,9 @@ PLACE_DENSITY_obj_tile ?= 0.60
 PLACE_DENSITY_spectral ?= 0.60
 PLACE_DENSITY_epie_engine ?= 0.60
 # The partitions repair their ports once more with one corner loaded at a
-# time (flow/ports.tcl, flow/holds.tcl). At the top that took setup from
-# +14.0 to -49.2 ps and hold at the fast corner from -0.7 to -23.3 ps in
-# sign-off's timing (runs top-slack-2 and top-slack-s2), so its stages only
-# report there.
+# time (flow/ports.tcl, flow/holds.tcl). At the top that took 403 delay
+# cells off the input paths, and sign-off's timing then read hold -23.3 ps
+# at the fast corner (run top-slack-s2), so the top's stages only report.
 SINGLE_CORNER_REPAIR_obj_tile := 1
 SINGLE_CORNER_REPAIR_spectral := 1
 SINGLE_CORNER_REPAIR_epie_engine := 0

@@ -41,10 +41,17 @@ r12     spectral     base      final      0         0          0          0     
 r12     obj_tile     revision  final      0         0          0          0         0      4,407        34,966
 r12     spectral     revision  droute     -254.3    -10,076    0          0         3,645  15,941       116,630
 r12     epie_engine  base      droute     -201.9    -40,683    0          0         5,160  7,637        51,604
+r13     obj_tile     base      final      0         0          0          0         0      4,364        34,367
+r13     obj_tile     revision  final      0         0          0          0         0      4,485        35,793
+r13     spectral     base      final      -0.9      -0.9       0          0         0      15,581       114,997
+r13     spectral     revision  final      -30.8     -689       0          0         2      16,314       118,258
+r13     epie_engine  base      final      0         0          0          0         0      7,501        50,302
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the
-standard cells' area, without macros and taps.
+standard cells' area, without macros and taps. From r13 on the final stage's
+setup is timed with the slow corner alone and its hold with the fast corner
+alone.
 
 Records
 =======
@@ -64,4 +71,5 @@ r09   ``r09_refloorplan.rst``           spectral 462.864 um wide, die 1,558.848 
 r10   ``r10_tile_clock_tree.rst``       port hold window, SRAM clock lead and the north SRAM row's track grid
 r11   ``r11_first_routed_pass.rst``     LANES = 4; both partitions routed to GDS; ECO on extracted parasitics
 r12   ``r12_signoff_closing.rst``       the tile's sign-off misses mended; spectral meets in the flow
+r13   ``r13_repeatable_layouts.rst``    layouts rebuild exactly; ports after the ECO one corner at a time; the top routes clean
 ====  ================================  ===========================================================
