@@ -25,15 +25,9 @@ proc repair_round {round} {
   if {[limit_slvt 0.33 20] > 0} {
     repair_timing -setup
   }
-  detailed_placement
-  check_placement
-  global_route -end_incremental -allow_congestion
-
   set start [clock seconds]
-  detailed_route -output_drc $::stage_dir/eco_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] -verbose 1
-  puts "eco: round $round, detailed route [expr {[clock seconds] - $start}] s"
-  extract eco
+  route_repairs eco
+  puts "eco: round $round, routed in [expr {[clock seconds] - $start}] s"
 }
 
 # The wires of a round's changes can take back a few picoseconds, so a

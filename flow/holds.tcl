@@ -18,12 +18,7 @@ if {$::env(SINGLE_CORNER_REPAIR) && $hold < 0} {
   report_checks -path_delay min -group_path_count 10 -format end
   global_route -start_incremental
   repair_timing -hold -hold_margin 0
-  detailed_placement
-  check_placement
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $stage_dir/holds_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] -verbose 1
-  extract holds
+  route_repairs holds
   puts [format "holds: hold %.1f ps after repair" [sta::worst_slack -min]]
 } else {
   file copy -force $stage_dir/ports_drc.rpt $stage_dir/holds_drc.rpt

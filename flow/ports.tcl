@@ -94,12 +94,7 @@ if {$::env(SINGLE_CORNER_REPAIR) && ($setup < 5 || $hold < 0 || [llength $unbuff
   # hold as much better as it reads their setup worse: a margin of 5 ps
   # gave ew_data[67] its delay cell back and -4.8 ps of setup.
   repair_timing -hold -hold_margin 0
-  detailed_placement
-  check_placement
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $stage_dir/ports_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] -verbose 1
-  extract ports
+  route_repairs ports
   puts [format "ports: setup %.1f ps, hold %.1f ps after repair" [sta::worst_slack -max] [sta::worst_slack -min]]
 } else {
   file copy -force $stage_dir/eco_drc.rpt $stage_dir/ports_drc.rpt

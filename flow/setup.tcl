@@ -72,6 +72,17 @@ proc extract {name} {
   read_spef $::stage_dir/$name.spef
 }
 
+# Legalizes a repair on the routed database, routes what it changed and
+# extracts again
+proc route_repairs {stage} {
+  detailed_placement
+  check_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::stage_dir/${stage}_drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] 1] -verbose 1
+  extract $stage
+}
+
 # Writes the database, and a DEF for sign-off's early run and the pictures.
 proc save_stage {stage} {
   write_db $::stage_dir/$stage.odb
