@@ -106,9 +106,10 @@ it a link to a scratch folder before the first build.
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model` | Murphi models of the scheduler (not in CI) |
 | `make place LEVEL=obj_tile OUTLINE=base` | synthesis and the flow through placement of one level |
-| `make gds abstract LEVEL=obj_tile OUTLINE=base` | clock tree, routing, ECO, final views, GDS and the partition's views |
+| `make gds abstract LEVEL=obj_tile OUTLINE=base` | clock tree, routing, ECO, the slow and the fast corner's repairs, final views, GDS and the partition's views |
 | `make doc-images` | the layout pictures in `doc/images/` |
 | `make port-latency LEVEL=epie_engine OUTLINE=base` | mean clock arrival at the registers, slow and fast corner |
+| `make flat-timing OUTLINE=base CORNER=slow` | setup across the hierarchy (`CORNER=fast`: hold), from every level's final netlist and parasitics |
 | `make signoff` | every level from a clean checkout, with sign-off |
 
 ## Where things are
