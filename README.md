@@ -58,7 +58,7 @@ Closed:
 - The top routes to GDS with no overflow and no router violation, and
   meets setup and hold in the flow. The partitions' abstracts had drawn
   their obstructions 23 nm past their pin edges, which had cost 5,160
-  violations at the pins. A clean CI build (commit 87c558e) repeats the
+  violations at the pins. A clean CI build (commit 54377b6) repeats the
   layout, passes the scan shift of all 33 chains and proves the final
   netlist equal to the RTL.
 
