@@ -15,7 +15,10 @@ summary=()
 for outline in $outlines; do
   for level in obj_tile spectral epie_engine; do
     out=build/signoff/$level-$outline
-    if ! make gds abstract LEVEL=$level OUTLINE=$outline; then
+    # The top needs its GDS; its make builds the partitions' views itself.
+    targets="gds abstract"
+    [[ $level == epie_engine ]] && targets=gds
+    if ! make $targets LEVEL=$level OUTLINE=$outline; then
       summary+=("$level-$outline: layout not built")
       failed=1
       continue
