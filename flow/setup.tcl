@@ -35,16 +35,23 @@ if {[llength $corners] > 1} {
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The level's constraints. Port budgets count from the register nearest
+# the mean clock arrival, chosen when the constraints are read, so they are
+# read again once the layout is extracted (see extract).
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # Reads the last stage's database and the level's constraints.
 proc open_stage {stage} {
   read_db $::stage_dir/$stage.odb
   if {$stage in {cts route droute eco ports holds final}} {
     set ::clock_tree_built 1
   }
-  read_sdc $::env(SDC_FILE)
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-  }
+  read_constraints
   source $::platform/setRC.tcl
   set_routing_layers -signal $::env(ROUTING_LAYERS)
 }
@@ -69,6 +76,13 @@ proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::stage_dir/$name.spef
+  read_spef $::stage_dir/$name.spef
+  # Read before the parasitics, the constraints chose the port reference
+  # register by estimated wires: in spectral its clock came 9.6 ps earlier
+  # than that of sign-off's choice (374.4 against 384.0 ps), which reads
+  # the parasitics first. The parasitics are read again after the
+  # constraints, since a port load set after them is not timed until then.
+  read_constraints
   read_spef $::stage_dir/$name.spef
 }
 
