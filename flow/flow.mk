@@ -54,12 +54,22 @@ PLACE_DENSITY_obj_tile ?= 0.60
 PLACE_DENSITY_spectral ?= 0.60
 PLACE_DENSITY_epie_engine ?= 0.60
 # The partitions repair their ports once more with one corner loaded at a
-# time (flow/ports.tcl, flow/holds.tcl). At the top that took 403 delay
-# cells off the input paths, and sign-off's timing then read hold -23.3 ps
-# at the fast corner (run top-slack-s2), so the top's stages only report.
+# time (flow/ports.tcl, flow/holds.tcl). At the top the two stages undo
+# each other on the amp_data inputs that pass straight to spectral: the
+# slow corner takes their delay cells off, the fast corner, blind to
+# setup, pads them again, and setup then missed by 62 ps at the slow
+# corner where the two-corner ECO had left -7.1 ps. The top's stages
+# after the ECO only report.
 SINGLE_CORNER_REPAIR_obj_tile := 1
 SINGLE_CORNER_REPAIR_spectral := 1
 SINGLE_CORNER_REPAIR_epie_engine := 0
+# Setup margin of that repair, in ps. Sign-off picks its port reference
+# register by its own parasitics, and in spectral its clock came 6.5 ps
+# later than that of the flow's choice, so an exit-wave input that the
+# flow met by 5.1 ps missed by 0.3 ps there (run spectral-t5).
+PORT_SETUP_MARGIN_obj_tile := 5
+PORT_SETUP_MARGIN_spectral := 10
+PORT_SETUP_MARGIN_epie_engine := 5
 # The top's nets at the tiles' pins, and its core reset, run along the
 # corridor. They keep to M4 and up, so that each long run takes M4 or M6.
 CORRIDOR_LAYERS_epie_engine := M4-M7
@@ -80,6 +90,7 @@ export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL))
 export ROUTING_LAYERS := $(ROUTING_LAYERS_$(LEVEL))
 export CORRIDOR_LAYERS := $(CORRIDOR_LAYERS_$(LEVEL))
 export SINGLE_CORNER_REPAIR := $(SINGLE_CORNER_REPAIR_$(LEVEL))
+export PORT_SETUP_MARGIN := $(PORT_SETUP_MARGIN_$(LEVEL))
 DESIGN_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
 export DESIGN_REPAIR_HOOK PLACE_OPTIONS_HOOK

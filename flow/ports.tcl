@@ -8,9 +8,10 @@
 # choice made hold at the fast corner look 30 ps worse than sign-off read
 # it, so those ports carried delay cells that sign-off did not need. This
 # stage loads the slow corner only. On input paths that miss setup it
-# takes the hold delay cells out, repairs setup to 5 ps, since sign-off
-# read some exit-wave ports 1 ps worse than this extraction, and routes
-# what changed; the next stage repairs hold with the fast corner alone.
+# takes the hold delay cells out, repairs setup to the level's margin
+# (PORT_SETUP_MARGIN), since sign-off reads some ports a few ps worse than
+# this extraction, and routes what changed; the next stage repairs hold
+# with the fast corner alone.
 
 source flow/setup.tcl
 open_stage eco
@@ -44,7 +45,8 @@ set hold [sta::worst_slack -min]
 set unbuffered [unbuffered_inputs]
 puts [format "ports: setup %.1f ps, hold %.1f ps at the slow corner alone, %d inputs without a buffer" \
   $setup $hold [llength $unbuffered]]
-if {$::env(SINGLE_CORNER_REPAIR) && ($setup < 5 || $hold < 0 || [llength $unbuffered] > 0)} {
+set margin $::env(PORT_SETUP_MARGIN)
+if {$::env(SINGLE_CORNER_REPAIR) && ($setup < $margin || $hold < 0 || [llength $unbuffered] > 0)} {
   report_checks -path_delay max -group_path_count 10 -format end
   global_route -start_incremental
   foreach bterm $unbuffered {
@@ -86,7 +88,11 @@ if {$::env(SINGLE_CORNER_REPAIR) && ($setup < 5 || $hold < 0 || [llength $unbuff
     regexp {_ASAP7_75t_(\w+)$} [get_property [get_cells $cell] ref_name] -> threshold
     replace_cell [get_cells $cell] [get_lib_cells */BUFx2_ASAP7_75t_$threshold]
   }
-  repair_timing -setup -setup_margin 5
+  # Delay cells (HB*) are for hold, and drive weakly: setup repair made
+  # one the single buffer at spectral's ew_data[86], 57 ps at this corner
+  # where a buffer takes about 20. Neither repair here takes them.
+  set_dont_use [get_lib_cells */HB*]
+  repair_timing -setup -setup_margin $margin
 
   # Hold at this corner too: with the delay cells gone, an exit-wave input
   # missed hold by 0.8 ps at the slow corner in sign-off, where the tree's

@@ -33,7 +33,7 @@ $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/droute.odb $(SDC_FILE) $(COMMON_INPUTS) fl
 # come from the slow corner, the hold figures from the holds stage.
 $(STAGE_DIR)/ports.inputs $(STAGE_DIR)/ports.odb: export STAGE_CORNERS = slow
 $(STAGE_DIR)/ports.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_INPUTS) flow/ports.tcl FORCE
-	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR)
+	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR PORT_SETUP_MARGIN)
 
 $(STAGE_DIR)/holds.inputs $(STAGE_DIR)/holds.odb: export STAGE_CORNERS = fast
 $(STAGE_DIR)/holds.inputs: $(STAGE_DIR)/ports.odb $(SDC_FILE) $(COMMON_INPUTS) flow/holds.tcl FORCE
