@@ -9,9 +9,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 # Straps of 1.6 um on M8 and M9 keep 1 um apart, as the rules ask of wires
 # over 1 um wide that run side by side; at 0.4 um the router reported
-# every pair.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 50.0 -offset 10.0
+# every pair. M8 and M9 carry no signals, and a pair every 10 um spreads
+# each bump's current over partitions that draw 2.5 W/mm2: with pairs
+# every 25 um on M8 and 50 um on M9 the top dropped 2.53%, with 10 um on
+# both 1.22%. Both figures are OpenROAD's solver on the routed top, fed at
+# sign-off's bump points, with the instance powers of sign-off's run
+# top-s4 and 121 mW for each tile (its run tile-base8).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

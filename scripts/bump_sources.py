@@ -4,7 +4,8 @@
 Each rail has a bump every 50 um in x and y, centred on one of its M9
 straps, and a bump's pad lies on 16 um of that strap. The pad is stood for
 by five feed points along the strap. The straps follow flow/top_grid.tcl:
-1.6 um wide, 1 um apart, every 50 um. The grid draws the VSS strap of
+1.6 um wide, 1 um apart, a pair every 10 um, so that every fifth strap of
+a rail carries a column of bumps. The grid draws the VSS strap of
 each pair first, centred on x = 10 um, and the straps stop about 6 um
 short of the die's south edge and 4 um short of its north edge, so the
 bump rows start 18 um up and every point keeps inside that span.
@@ -14,7 +15,6 @@ import argparse
 
 STRAP_WIDTH = 1.6
 STRAP_SPACING = 1.0
-STRAP_PITCH = 50.0
 STRAP_OFFSET = 10.0
 STRAP_START = 6.0
 STRAP_END_MARGIN = 4.0
@@ -33,7 +33,7 @@ def feed_points(net_index, width, height):
             for step in range(POINTS):
                 points.append((x, y - PAD / 2 + step * PAD / (POINTS - 1)))
             y += BUMP_PITCH
-        x += STRAP_PITCH
+        x += BUMP_PITCH
     return points
 
 
