@@ -47,16 +47,16 @@ B1    serious   Tile cells do not fit at 60% and 66%.           Tiles 240 um wid
                                                                 clocks ahead of their flops, cells counted at   the floorplan derived from it (``spectral`` 410.4 um
                                                                 synthesis and as placed.                        wide at LANES = 4); the floorplan check in both
                                                                                                                 outlines (r09, r11)
-B2    serious   The top tree balanced at partition pins, not    Balance at the registers from the partitions'   Flat timing across the hierarchy (r13): mean arrival  covered
+B2    serious   The top tree balanced at partition pins, not    Balance at the registers from the partitions'   Flat timing across the hierarchy (r14): mean arrival  covered
                 at their registers, costs 300 ps on the         timing views; 75% of the period outside         at every partition's registers and the top's within
-                corridor.                                       each partition port.                            32 ps slow and 18 ps fast; its setup miss (-2.8 ps,
-                                                                                                                into ``spectral``) is listed
-B3    serious   A 100 um bump array gives about 7% drop.        Bumps 50 um apart, each feeding 16 um of its    Sign-off drop check at the top with those sources     open
-                                                                M9 strap.                                       (run top-s4): 7.69% against 2%, at ``spectral``'s
-                                                                                                                supply pins; listed
+                corridor.                                       each partition port.                            16 ps slow and fast; its setup miss (-8.0 ps, into
+                                                                                                                ``spectral``) is listed
+B3    serious   A 100 um bump array gives about 7% drop.        Bumps 50 um apart, each feeding 16 um of its    Sign-off drop check at the top with those sources     covered
+                                                                M9 strap.                                       and every partition's power (run top-base1): 1.72%
+                                                                                                                on VDD, 1.53% on VSS, against 2%
 B4    moderate  The synchronized reset crosses 1,180 um in one  Synchronizer in the hub, registered again, and  Reset port paths in sign-off timing at every level:   covered
-                cycle.                                          a registered reset port in each partition.      tile-base6, tile-rev2, spectral-base4; top-s4
-                                                                                                                (``rst_n`` +173 ps, ``reg_rst_n`` +735 ps)
+                cycle.                                          a registered reset port in each partition.      tile-base8, spectral-base6; top-base1 (``rst_n``
+                                                                                                                +214.6 ps, ``reg_rst_n`` +749.0 ps)
 B5    moderate  The probe write-back works at one delay only.   The write-back lags its read by exactly 16      Probe-store assertion that no macro is read and       covered
                                                                 cycles and the hub-tile-hub loop is padded.     written in one cycle; ``workload`` throughput
 ====  ========  ==============================================  ==============================================  ====================================================  ========

@@ -21,16 +21,20 @@ published per corner with each release:
 ==========  ========  ============  ============
 clock       corner    arrival (ps)  run
 ==========  ========  ============  ============
-``clk``     slow      851.4         r13, ``make port-latency``
-``clk``     fast      549.2         r13
-``reg_clk`` slow      241.7         r13
-``reg_clk`` fast      156.1         r13
+``clk``     slow      854.5         r14, ``make port-latency``
+``clk``     fast      540.3         r14
+``reg_clk`` slow      216.6         r14
+``reg_clk`` fast      141.2         r14
 ==========  ========  ============  ============
 
 These come from the flow's extraction of the routed top in the base
-outline. Sign-off picks its reference register the same way from its own
-extraction, and in ``spectral`` that register was clocked about 10 ps later
-than the flow's, so a neighbour should allow 10 ps either side.
+outline. Sign-off extracts the top with OpenROAD's extractor, which gives
+the top's long clock nets up to 17% more capacitance than the flow's: on
+the same layout its reference register's clock came at 945.1 ps (late, slow
+corner) against the flow's 895.7 ps, and at 541.9 ps (early, fast corner)
+against 502.2 ps (sign-off timing run top-t6). Until the published figure
+is taken from sign-off's extraction, a neighbour should allow 50 ps at the
+slow corner and 40 ps at the fast one.
 
 The revised outline gives the frame pre-processor a strip 18.9 um deep along
 the whole north edge. North pins keep their order and x positions and move

@@ -13,31 +13,32 @@ partitions and one `spectral` partition, with 92 SRAM macros.
 
 ## Targets and results
 
-Figures come from run r13 (commits 3e1961b to the commit that records it,
-see `runs/r13_repeatable_layouts.rst`) unless the last column names another.
-A figure from the flow is the flow's own extraction at the slow corner
-alone; a sign-off figure is from the `signoff` command's run named there.
+Figures come from run r14 (commits 4e11e08 to the commit that records it,
+see `runs/r14_port_references_and_top_grid.rst`) unless the last column
+names another. A figure from the flow is the flow's own extraction at the
+slow corner alone; a sign-off figure is from the `signoff` command's run
+named there.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +8.1 ps (tile-base6), revision +3.9 ps (tile-rev2); `spectral` base -4.8 ps (spectral-base4); top -2.1 ps on one input (top-s4); flat across the hierarchy -2.8 ps | r12, r13 |
-| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps both outlines; `spectral` +9.7 ps; top -3.7 ps on 12 `amp_data` inputs at the fast corner (top-s4); flat +4.4 ps at the fast corner | r12, r13 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.3 ps (tile-base8), revision +7.0 ps (tile-rev3); `spectral` base +1.5 ps (spectral-base6), revision -30.8 ps on 35 input paths (spectral-rev1); top base -11.0 ps on 41 input paths (top-base1), revision -4.2 ps on 22 `amp_data` inputs (timing run toprev-t1); flat across the hierarchy -8.0 ps into `spectral` | r14 |
+| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps (tile-base8); `spectral` +2.5 ps (spectral-base6); top -0.4 ps on one `amp_data` input at the fast corner (top-base1); flat +7.9 ps at the fast corner | r14 |
 | throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain` |
-| utilization, base outline | 60% a partition | routed: `obj_tile` 55.2% (macro-limited), `spectral` 59.3% | r13 |
-| utilization, revised outline | <= 66% | routed: `obj_tile` 61.1%; `spectral` 66.3% (over by 0.3 points, not signed off) | r13 |
+| utilization, base outline | 60% a partition | routed: `obj_tile` 55.2% (macro-limited), `spectral` 59.3% | r14 |
+| utilization, revised outline | <= 66% | routed: `obj_tile` 61.2%; `spectral` 66.3% (over by 0.3 points) | r14 |
 | channels between partitions | <= 12 um | 12 um | floorplan check |
-| SLVT share | <= 35% of cells | routed: `obj_tile` 33.0%, `spectral` 31.1%, top 19.5% | r13 |
+| SLVT share | <= 35% of cells | routed: `obj_tile` 32.8%, `spectral` 31.0%, top 20.7% (base) | r14 |
 | scan chains | <= 2,500 flops | tile 1,505; shift simulation passes on every chain of the routed tile, `spectral` and top (33 chains) | r12, CI |
-| clock insertion | balanced at the registers | mean arrival at every partition's registers and the top's within 32 ps (907.5 to 939.4 ps slow) and 18 ps (513.7 to 531.1 ps fast), flat timing | r13 |
-| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` 0.71% (base), 0.78% (revision); `spectral` 0.89%; top 7.69% on VDD at `spectral`'s supply pins (top-s4) | r13 |
+| clock insertion | balanced at the registers | mean arrival at every partition's registers and the top's within 16 ps (904.7 to 920.3 ps slow, 505.5 to 520.6 ps fast), flat timing; skew at a partition's registers 19.6 ps (tile), 28.4 ps (`spectral`) | r14 |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` 0.71%; `spectral` 0.89%; top 1.72% on VDD, 1.53% on VSS, fed from the planned bumps with every partition's power (top-base1) | r14 |
 | coverage | 90% of lines and branches | `obj_tile` 96.5% / 100%, `spectral` 99.8% / 98.4%, top 98.9% / 98.5% | r12, r13 |
 | size | about 310,000 cells, 92 SRAMs | 237,489 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 38,122); 92 SRAMs | r11 |
-| sign-off | SIGNOFF PASS at every level, both outlines | `obj_tile` PASS in both outlines; see below | r12, r13 |
+| sign-off | SIGNOFF PASS at every level, both outlines | `obj_tile` base and `spectral` base PASS; see below | r14 |
 
 ## What is closed and what is open
 
-The design is **not signed off**. The figures here are from run r13 unless
+The design is **not signed off**. The figures here are from run r14 unless
 named otherwise.
 
 Closed:
@@ -46,46 +47,46 @@ Closed:
   LANES = 4, the Murphi models, the testbench and its coverage, the flow
   from synthesis to GDS, the scan shift simulation, the four-state reset
   check, the revision pin check and the flat timing script.
-- `obj_tile`, base outline: `SIGNOFF PASS obj_tile-base: 27 passed`
-  (tile-base6, r12), on the layout that the flow now rebuilds byte for byte
-  from a clean checkout (its GDS differs only in the time stamps that the
-  flow no longer writes).
+- `obj_tile`, base outline: `SIGNOFF PASS obj_tile-base: 28 passed`
+  (tile-base8).
+- `spectral`, base outline: `SIGNOFF PASS spectral-base: 28 passed`
+  (spectral-base6). Its exit-wave inputs closed once the flow chose its port
+  reference register after extraction, as sign-off does, and its
+  single-corner repairs stopped using delay cells.
+- The top's drop from the planned bumps (review finding B3): 1.72% on VDD
+  against its 2%, with the tiles' and `spectral`'s power (top-base1). The
+  partitions' abstracts write their supply straps in 5.4 um pieces, and the
+  top's M8 and M9 pairs stand every 10 um.
+- The top's whole sign-off run (top-base1) passes DRC, LVS, equivalence,
+  gate-level runs, mutants, clocks, electrical and the drop; it fails only on slack (listed) and on items that this record mends: the unread inputs and crossings now listed (structure and crossings pass in top-cx1), two stale drop rows and a run-table row still to be recorded.
 - `obj_tile`, revised outline: `SIGNOFF PASS obj_tile-revision: 27 passed`
-  (tile-rev2).
-- Layouts repeat: every stage sets its corners itself, so a clean checkout
-  rebuilds the signed-off tile exactly. In r12 it did not, because make
-  handed the later stages' corners on to a placement reached through them.
-- The top routes to GDS with no overflow and no router violation, and
-  meets setup and hold in the flow. The partitions' abstracts had drawn
-  their obstructions 23 nm past their pin edges, which had cost 5,160
-  violations at the pins. A clean CI build (commit 54377b6) repeats the
-  layout, passes the scan shift of all 33 chains and proves the final
-  netlist equal to the RTL.
+  (tile-rev3).
+- A clean clone with an empty HOME passes `.ci/run` (commit 9db5daf, exit 0,
+  1,378 s) and rebuilds the base outline's three DEFs and the tile's GDS
+  byte for byte.
 
 Open (every miss is in `signoff/pending` with its figure):
 
-- `spectral`, base outline: its whole sign-off run spectral-base4 passes
-  25 checks, the drop (0.89%), DRC, LVS, gate-level runs and mutants among
-  them, and misses setup by 4.8 ps on 10 exit-wave inputs (in r12 by
-  11.8 ps on 57). Its ir item failed only on a pending row that the run had
-  made stale, which is now gone.
-- The top, base outline: it meets setup and hold in the flow, and a clean
-  CI build repeats its layout. Sign-off's timing (top-s4) reads setup
-  -2.1 ps on one `objin_tdata` input and hold -3.7 ps at the fast corner on
-  12 `amp_data` inputs that pass straight to `spectral`; flat timing reads
-  -2.8 ps into `spectral`. Fed from the planned bumps, the top drops 7.69%
-  on VDD against its 2%, worst at `spectral`'s supply pins, so the grid over
-  the partitions needs more metal. No whole sign-off run has been made.
-- The revised outline: `spectral` reaches GDS with 2 router violations and
-  -30.8 ps at 66.3% utilization; the top is placed only. Neither has a
-  sign-off run.
-- Review finding B3 (drop at the top) stays open, as above. Case R2 is
-  settled: the top is timed from the mean clock arrival, which is published
-  per corner in `doc/integration.rst` (851.4 ps slow, 549.2 ps fast).
-- RTL freeze is not declared: the top's whole sign-off and the revised
-  outline's routes may still call for RTL changes.
-- `make signoff` (every level and outline in turn) has not been run as a
-  whole.
+- The top, base outline: setup -11.0 ps on 41 input paths and hold -0.4 ps
+  on one `amp_data` input (top-base1). An input path gets no credit for the
+  clock path that its reference register shares with the capture register,
+  so it pays the 5% derate on about 910 ps of insertion at each end. The 20
+  `amp_data` paths into `spectral` miss setup and hold at once, so no
+  padding closes them: they need a register stage on the amplitude stream
+  in the hub, an RTL change not yet made. The others need later clocks on
+  the top's input port registers or a shallower top tree.
+- The flow's extraction of the top gives its long clock nets up to 17% less
+  capacitance than sign-off's, so the flow reads the top's clock 50 ps
+  early at the slow corner; the published port latency
+  (`doc/integration.rst`) says so.
+- The revised outline: `spectral` fails its whole run (spectral-rev1,
+  25 passed) on setup -30.8 ps over 35 input paths and 3 router violations
+  (Lef58EolKeepOut on M2 at one flop), at 66.3% utilization against 66%.
+  The revised top routes clean and meets in the flow; sign-off's timing of it
+  (toprev-t1) reads -4.2 ps on `amp_data` and `spectral`'s minimum period
+  24.6 ps over the clock's. It has had no whole run.
+- RTL freeze is not declared: the amplitude stream's register stage above
+  is an RTL change that sign-off's timing of the top calls for.
 
 ## Building and testing
 
