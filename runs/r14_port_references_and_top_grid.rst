@@ -157,3 +157,8 @@ flop's pin. The revised top had no whole run.
 A clean clone of commit 9db5daf with an empty HOME passed ``.ci/run``
 (exit 0, 1,378 s) and gave the base outline's three DEFs and the tile's GDS
 byte for byte as the working build.
+
+runs/signoff.csv holds the figures of runs made with ``--record`` only: its
+``obj_tile-revision`` rows are tile-rev3's, while its ``obj_tile-base`` and
+``spectral-base`` rows are of the earlier recorded runs, since tile-base8 and
+spectral-base6 ran without it. The top has no row yet.

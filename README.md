@@ -13,7 +13,7 @@ partitions and one `spectral` partition, with 92 SRAM macros.
 
 ## Targets and results
 
-Figures come from run r14 (commits 4e11e08 to the commit that records it,
+Figures come from run r14 (commits 4e11e08 to 653773d,
 see `runs/r14_port_references_and_top_grid.rst`) unless the last column
 names another. A figure from the flow is the flow's own extraction at the
 slow corner alone; a sign-off figure is from the `signoff` command's run
@@ -57,8 +57,6 @@ Closed:
   against its 2%, with the tiles' and `spectral`'s power (top-base1). The
   partitions' abstracts write their supply straps in 5.4 um pieces, and the
   top's M8 and M9 pairs stand every 10 um.
-- The top's whole sign-off run (top-base1) passes DRC, LVS, equivalence,
-  gate-level runs, mutants, clocks, electrical and the drop; it fails only on slack (listed) and on items that this record mends: the unread inputs and crossings now listed (structure and crossings pass in top-cx1), two stale drop rows and a run-table row still to be recorded.
 - `obj_tile`, revised outline: `SIGNOFF PASS obj_tile-revision: 27 passed`
   (tile-rev3).
 - A clean clone with an empty HOME passes `.ci/run` (commit 9db5daf, exit 0,
@@ -67,6 +65,11 @@ Closed:
 
 Open (every miss is in `signoff/pending` with its figure):
 
+- The top's whole sign-off run (top-base1) fails. It passes DRC, LVS,
+  equivalence, gate-level runs, mutants, clocks, electrical and the drop.
+  Its structure and crossings failures are mended in the configuration
+  (both pass in top-cx1), its two stale drop rows are removed, and its
+  record item still needs a run with `--record`.
 - The top, base outline: setup -11.0 ps on 41 input paths and hold -0.4 ps
   on one `amp_data` input (top-base1). An input path gets no credit for the
   clock path that its reference register shares with the capture register,
