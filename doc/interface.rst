@@ -75,6 +75,11 @@ low while both slots are full, and while an F2 pass reads the store (1,090
 cycles of every 4,096 in a steady stream), because F2 reads the store in
 every cycle.
 
+The amplitude stream passes a one-beat register slice in the hub. Its
+ready is high while the slice is empty or the amplitude store takes the
+beat that the slice holds, so the stream keeps its full rate, and one beat
+more waits in the hub when the store stops.
+
 Object and probe load and unload
 --------------------------------
 

@@ -2,9 +2,9 @@
 //
 // Every signal between the hub and a partition passes one hub register on
 // each side of the corridor, so a hop is one cycle. Stream inputs go through
-// pin registers, except the amplitude stream, which the spectral partition
-// registers itself. Each tile and the spectral partition get their own copy
-// of the registered core reset.
+// pin registers. The amplitude stream passes a register slice at the north
+// pins on its way to the spectral partition. Each tile and the spectral
+// partition get their own copy of the registered core reset.
 module epie_engine
   import epie_pkg::*;
 (
@@ -631,6 +631,44 @@ module epie_engine
     end
   end
 
+  // amplitude register slice at the north pins
+  //
+  // The slice stands in the strip above spectral. Driven straight from the
+  // pins, spectral's amplitude registers had a window that the top could
+  // not meet at setup and hold together: the pin paths pay the derate on
+  // the whole clock tree of the top and of the partition. The ready is
+  // combinational from the slice's valid and spectral's registered ready,
+  // so the slice passes one beat a cycle, and held low until the cycle
+  // after the hub's reset ends.
+  logic        amp_open_q;
+  logic        amp_slice_valid_q;
+  logic        amp_slice_last_q;
+  logic [63:0] amp_slice_data_q;
+  logic        spectral_amp_ready;
+  logic        amp_slice_load;
+
+  assign amp_slice_load = !amp_slice_valid_q || spectral_amp_ready;
+  assign amp_ready = amp_open_q && amp_slice_load;
+
+  always_ff @(posedge clk) begin
+    if (!hub_rst_n) begin
+      amp_open_q <= 1'b0;
+      amp_slice_valid_q <= 1'b0;
+    end else begin
+      amp_open_q <= 1'b1;
+      if (amp_slice_load) begin
+        amp_slice_valid_q <= amp_valid && amp_open_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (amp_slice_load) begin
+      amp_slice_last_q <= amp_last;
+      amp_slice_data_q <= amp_data;
+    end
+  end
+
   spectral u_spectral (
     .clk           (clk),
     .rst_n         (spectral_rst_n),
@@ -638,10 +676,10 @@ module epie_engine
     .test_mode     (test_mode),
     .scan_in       (scan_in[24:12]),
     .scan_out      (scan_out[24:12]),
-    .amp_valid     (amp_valid),
-    .amp_ready     (amp_ready),
-    .amp_last      (amp_last),
-    .amp_data      (amp_data),
+    .amp_valid     (amp_slice_valid_q),
+    .amp_ready     (spectral_amp_ready),
+    .amp_last      (amp_slice_last_q),
+    .amp_data      (amp_slice_data_q),
     .ew_valid      (ew_valid_q),
     .ew_index      (ew_index_q),
     .ew_xbuf       (ew_xbuf_q),
