@@ -53,3 +53,28 @@ set port_register_boxes [list \
 
 # Amplitude pins on the north edge over the amplitude store's first channel
 place_edge_pins [sorted_ports amp_*] north M5 $first 0.096
+
+# Input buffers of the revision, at their pins. The placement stage adds a
+# port's buffer to the region of its register, but it reaches that region
+# through the buffer's supply pin, so every input buffer joined the
+# difference registers' region: the exit-wave buffers stood 50 um east of
+# their pins and registers, and in the revision's fuller channels those
+# detours missed setup by up to 30 ps. The buffers made here belong to a
+# group without a region, which the placement stage leaves alone, and the
+# placer keeps an input's buffer near its pin. The scan inputs are not
+# connected yet and keep the stage's buffers.
+if {$outline eq "revision"} {
+  set block [ord::get_db_block]
+  set port_buffers [odb::dbGroup_create $block port_buffers]
+  foreach port [get_ports {cfg_* ew_* rst_n amp_valid amp_last amp_data*}] {
+    if {[get_property $port direction] ne "input"} continue
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {min(max([$box yMin] / 1000.0, 0.3), $core_height - 0.6)}]
+    set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name input_port]
+    $port_buffers addInst [$block findInst [get_full_name $buffer]]
+  }
+  puts "floorplan: [llength [$port_buffers getInsts]] input buffers at their pins"
+}
