@@ -75,6 +75,14 @@ mirrored (MY) so that both pairs face the hub. ``spectral`` has its
 ``ew_``, ``df_`` and ``cfg_`` pins on its south edge at its west end and its
 ``amp_`` pins on its north edge, under the top's amplitude pins.
 
+The amplitude pins once drove ``spectral``'s own port registers directly.
+Those paths pay the 5% derate on the top's clock tree and on the
+partition's (about 950 ps at the slow corner), which left a window of setup
+and hold that no padding could meet. A register slice in the hub now takes
+the stream first. It stands at the north end of the 12 um channel between
+the hub and ``spectral``, because the seven rows that ``spectral``'s halo
+leaves above it overflowed global route with the slice and its delay cells.
+
 =============================================  =========================
 top pins                                       edge
 =============================================  =========================

@@ -192,6 +192,155 @@ foreach branch $branches {
     [[$pin getInst] getName] [arrival $pin] [expr {$mean_arrival - [arrival $pin]}] [arrival [$driver findITerm A]]]
 }
 
+# Input port registers ahead of the mean
+#
+# A port's input budget counts from the mean flop, and the path pays the
+# derate on the whole tree at both ends, with no common part credited: at
+# the top that is about 120 ps of a 900 ps tree at the slow corner and
+# 70 ps at the fast one. Setup and hold then leave windows of a few ps on
+# the stream inputs, and the delay cells that hold wants cost 2.5 times as
+# much at the slow corner. A level that sets PORT_REGISTER_LEAD clocks the
+# registers behind its PORT_REGISTER_INPUTS about that much ahead of the
+# mean, each group on a buffer of its own hung from a net further up the
+# tree, so that their inputs hold with few delay cells. The tree's levels
+# are about 40 ps apart, so the lead that a group gets is coarse.
+if {$::env(PORT_REGISTER_LEAD) ne ""} {
+  set lead $::env(PORT_REGISTER_LEAD)
+  set inputs [get_ports $::env(PORT_REGISTER_INPUTS)]
+  set inputs [lmap port $inputs { if {[get_property $port direction] eq "input"} { set port } else continue }]
+
+  # Registers that an input reaches through buffers and at most one gate.
+  # Behind more logic, as behind objout_tready, a lead costs more setup
+  # than it saves in delay cells: led too, objout_tready's registers
+  # missed by 37 ps at the end of the flow, against 20 ps without.
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} continue
+    set gates 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      if {![regexp {^(BUF|HB|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} { incr gates }
+    }
+    if {$gates > 2} continue
+    set inst [$block findInst [get_full_name [$endpoint instance]]]
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      dict set registers [$inst getName] $inst
+    }
+  }
+
+  # Branches of at most 24 registers in 12 um squares
+  set bins {}
+  dict for {name inst} $registers {
+    lassign [object_centre $inst] x y
+    dict lappend bins "[expr {$x / 12000}] [expr {$y / 12000}]" $inst
+  }
+  set clusters {}
+  dict for {bin insts} $bins {
+    for {set first 0} {$first < [llength $insts]} {incr first 24} {
+      lappend clusters [lrange $insts $first [expr {$first + 23}]]
+    }
+  }
+
+  # Nets up the tree from a register's clock pin through buffers, with the
+  # arrival at each net's driver, nearest first
+  proc tree_ancestors {pin} {
+    set found {}
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      lappend found [list $net [arrival $driver]]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $found
+  }
+
+  # Latest net up the tree that clocks the branch at the target
+  proc lead_tap {pin target delay} {
+    set best ""
+    foreach entry [tree_ancestors $pin] {
+      lassign $entry net time
+      if {$time + $delay <= $target} { return $net }
+      set best $net
+    }
+    return $best
+  }
+
+  set lead_branches {}
+  set old_nets {}
+  set index 0
+  set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set buffer_delay 40.0
+  foreach cluster $clusters {
+    set first [[lindex $cluster 0] findITerm CLK]
+    set tap [lead_tap $first [expr {$mean_arrival - $lead}] $buffer_delay]
+    set buffer [odb::dbInst_create $block $buffer_master port_clock_buffer_$index]
+    set net [odb::dbNet_create $block port_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    set xs {}
+    set ys {}
+    foreach inst $cluster {
+      set pin [$inst findITerm CLK]
+      dict set old_nets [[$pin getNet] getName] [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+      lassign [object_centre $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    lappend lead_branches [list $first $buffer]
+    incr index
+  }
+  puts "cts: [dict size $registers] input port registers on $index branches"
+  detailed_placement
+
+  # Second choice of taps, from each branch's measured delay. The tap is
+  # looked for above the old leaf, which the branch no longer loads.
+  estimate_parasitics -placement
+  foreach branch $lead_branches {
+    lassign $branch pin buffer
+    set input [$buffer findITerm A]
+    set tap_net [$input getNet]
+    set delay [expr {[arrival $pin] - [arrival $input]}]
+    set ancestors [list [list $tap_net [arrival $input]]]
+    foreach entry [tree_ancestors $input] { lappend ancestors $entry }
+    set chosen ""
+    foreach entry $ancestors {
+      lassign $entry net time
+      set chosen $net
+      if {$time + $delay <= $mean_arrival - $lead} break
+    }
+    $input disconnect
+    $input connect $chosen
+  }
+
+  # Tree buffers left without a load, once the taps are chosen
+  set removed 0
+  dict for {name net} $old_nets {
+    set loads [lmap pin [$net getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+    if {[llength $loads] == 0} {
+      foreach pin [$net getITerms] { odb::dbInst_destroy [$pin getInst] }
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "cts: $removed tree buffers left without a load removed"
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [lmap branch $lead_branches { arrival [lindex $branch 0] }]
+  puts [format "cts: input port registers clocked %.1f to %.1f ps ahead of the mean flop" \
+    [expr {$mean_arrival - [tcl::mathfunc::max {*}$arrivals]}] [expr {$mean_arrival - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

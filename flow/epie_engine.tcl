@@ -75,9 +75,9 @@ place_edge_pins [sorted_ports {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_r
 # The scan swap makes new flops, so it runs here, ahead of the regions, and
 # the floorplan's own swap then finds none left.
 swap_scan_flops [get_ports scan_en]
-proc keep_tile_registers {pattern box} {
+proc keep_registers {pattern box} {
   set block [ord::get_db_block]
-  set region_name tile_registers_[llength [$block getRegions]]
+  set region_name hub_registers_[llength [$block getRegions]]
   set region [odb::dbRegion_create $block $region_name]
   odb::dbBox_create $region {*}[lmap value $box { expr {round($value * 1000)} }]
   set group [odb::dbGroup_create $region $region_name]
@@ -89,10 +89,15 @@ proc keep_tile_registers {pattern box} {
       incr registers
     }
   }
-  puts "tile registers: $registers in $region_name at $box"
+  puts "hub registers: $registers in $region_name at $box"
 }
-keep_tile_registers {^(g_tile\[[01]\]\.|tile_rst_n\[[01]\])} {430.0 0 494.0 28.0}
-keep_tile_registers {^(g_tile\[[23]\]\.|tile_rst_n\[[23]\])} {720.0 0 790.0 28.0}
+keep_registers {^(g_tile\[[01]\]\.|tile_rst_n\[[01]\])} {430.0 0 494.0 28.0}
+keep_registers {^(g_tile\[[23]\]\.|tile_rst_n\[[23]\])} {720.0 0 790.0 28.0}
+
+# The amplitude slice stands at the north end of the channel between the
+# hub and spectral. In the seven rows that spectral's halo leaves over it,
+# the slice and its delay cells overflowed global route on 779 edges.
+keep_registers {^amp_(open_q|slice_)} [list 581.0 [expr {$height - 86.0}] 591.0 [expr {$height - 4.0}]]
 
 # Tile u_tile1's pins drop into the corridor at the hub's west edge, where
 # the hub's registers for them crowd the corridor's upper half. Global

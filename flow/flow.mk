@@ -70,6 +70,10 @@ SINGLE_CORNER_REPAIR_epie_engine := 0
 PORT_SETUP_MARGIN_obj_tile := 5
 PORT_SETUP_MARGIN_spectral := 10
 PORT_SETUP_MARGIN_epie_engine := 5
+# Lead (ps) of the registers behind these inputs over the mean flop, on
+# clock branches of their own (flow/cts.tcl)
+PORT_REGISTER_LEAD_epie_engine := 80
+PORT_REGISTER_INPUTS_epie_engine := amp_* pos_* objin_* objout_tready
 # The top's nets at the tiles' pins, and its core reset, run along the
 # corridor. They keep to M4 and up, so that each long run takes M4 or M6.
 CORRIDOR_LAYERS_epie_engine := M4-M7
@@ -91,6 +95,8 @@ export ROUTING_LAYERS := $(ROUTING_LAYERS_$(LEVEL))
 export CORRIDOR_LAYERS := $(CORRIDOR_LAYERS_$(LEVEL))
 export SINGLE_CORNER_REPAIR := $(SINGLE_CORNER_REPAIR_$(LEVEL))
 export PORT_SETUP_MARGIN := $(PORT_SETUP_MARGIN_$(LEVEL))
+export PORT_REGISTER_LEAD := $(PORT_REGISTER_LEAD_$(LEVEL))
+export PORT_REGISTER_INPUTS := $(PORT_REGISTER_INPUTS_$(LEVEL))
 DESIGN_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
 export DESIGN_REPAIR_HOOK PLACE_OPTIONS_HOOK

@@ -17,7 +17,7 @@ gds: $(STAGE_DIR)/final.gds
 
 $(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/place.odb $(SDC_FILE) $(COMMON_INPUTS) flow/cts.tcl flow/scan.tcl \
     $(PLACE_OPTIONS_HOOK) $(CTS_HOOK) $(DESIGN_REPAIR_HOOK) FORCE
-	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
+	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS PORT_REGISTER_LEAD PORT_REGISTER_INPUTS)
 
 $(STAGE_DIR)/route.inputs: $(STAGE_DIR)/cts.odb $(SDC_FILE) $(COMMON_INPUTS) flow/route.tcl $(DESIGN_REPAIR_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS)
