@@ -250,6 +250,8 @@ doc-images:
 	$(MAKE) doc-image LEVEL=obj_tile OUTLINE=base IMAGE_WIDTH=1200
 	$(MAKE) doc-image LEVEL=obj_tile OUTLINE=revision IMAGE_WIDTH=1200
 	$(MAKE) doc-image LEVEL=spectral OUTLINE=base IMAGE_WIDTH=1800
+	$(MAKE) doc-image LEVEL=spectral OUTLINE=revision IMAGE_WIDTH=1200
+	$(MAKE) doc-image LEVEL=epie_engine OUTLINE=revision IMAGE_WIDTH=1200
 
 doc-image: $(STAGE_DIR)/$(IMAGE_STAGE).odb
 	@mkdir -p doc/images
