@@ -21,16 +21,16 @@ published per corner with each release:
 ==========  ========  ============  ============
 clock       corner    arrival (ps)  run
 ==========  ========  ============  ============
-``clk``     slow      854.5         r14, ``make port-latency``
-``clk``     fast      540.3         r14
-``reg_clk`` slow      216.6         r14
-``reg_clk`` fast      141.2         r14
+``clk``     slow      894.2         r15, ``make port-latency``
+``clk``     fast      580.0         r15
+``reg_clk`` slow      317.7         r15
+``reg_clk`` fast      199.9         r15
 ==========  ========  ============  ============
 
 These come from the flow's extraction of the routed top in the base
 outline. Sign-off extracts the top with OpenROAD's extractor, which gives
 the top's long clock nets up to 17% more capacitance than the flow's: on
-the same layout its reference register's clock came at 945.1 ps (late, slow
+the r14 layout its reference register's clock came at 945.1 ps (late, slow
 corner) against the flow's 895.7 ps, and at 541.9 ps (early, fast corner)
 against 502.2 ps (sign-off timing run top-t6). Until the published figure
 is taken from sign-off's extraction, a neighbour should allow 50 ps at the

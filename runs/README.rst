@@ -46,6 +46,9 @@ r13     obj_tile     revision  final      0         0          0          0     
 r13     spectral     base      final      -0.9      -0.9       0          0         0      15,581       114,997
 r13     spectral     revision  final      -30.8     -689       0          0         2      16,314       118,258
 r13     epie_engine  base      final      0         0          0          0         0      7,501        50,302
+r15     spectral     revision  final      -1.0      -1.0       0          0         0      16,130       118,732
+r15     epie_engine  base      final      -19.9     -303       0          0         0      7,715        50,649
+r15     epie_engine  revision  final      0         0          0          0         0      7,811        52,836
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the
@@ -56,20 +59,22 @@ alone.
 Records
 =======
 
-====  ================================  ===========================================================
-run   record                            decided
-====  ================================  ===========================================================
-r01   ``r01_first_synthesis.rst``       LANES = 8; tile width macro-limited; spectral twice its plan
-r02   ``r02_first_placement.rst``       spectral does not fit 368 um; scan ports timed in shift only
-r03   ``r03_fft_rounding.rst``          FFT halvings round half to even, held to +-32767
-r04   ``r04_bench_full_rtl.rst``        all ten bench runs pass; steady-state throughput figure
-r05   ``r05_fft_area.rst``              constant L=16 twiddles; what did not pay
-r06   ``r06_murphi.rst``                scheduler rules hold; settle wait after a drop
-r07   ``r07_mutants.rst``               mutant bars pass; four survivors to answer
-r08   ``r08_mutants_retest.rst``        two survivors caught by widened cases; two listed
-r09   ``r09_refloorplan.rst``           spectral 462.864 um wide, die 1,558.848 um; every level placed
-r10   ``r10_tile_clock_tree.rst``       port hold window, SRAM clock lead and the north SRAM row's track grid
-r11   ``r11_first_routed_pass.rst``     LANES = 4; both partitions routed to GDS; ECO on extracted parasitics
-r12   ``r12_signoff_closing.rst``       the tile's sign-off misses mended; spectral meets in the flow
-r13   ``r13_repeatable_layouts.rst``    layouts rebuild exactly; ports after the ECO one corner at a time; the top routes clean
-====  ================================  ===========================================================
+====  ===========================================  ============================================================
+run   record                                       decided
+====  ===========================================  ============================================================
+r01   ``r01_first_synthesis.rst``                  LANES = 8; tile width macro-limited; spectral twice its plan
+r02   ``r02_first_placement.rst``                  spectral does not fit 368 um; scan ports timed in shift only
+r03   ``r03_fft_rounding.rst``                     FFT halvings round half to even, held to +-32767
+r04   ``r04_bench_full_rtl.rst``                   all ten bench runs pass; steady-state throughput figure
+r05   ``r05_fft_area.rst``                         constant L=16 twiddles; what did not pay
+r06   ``r06_murphi.rst``                           scheduler rules hold; settle wait after a drop
+r07   ``r07_mutants.rst``                          mutant bars pass; four survivors to answer
+r08   ``r08_mutants_retest.rst``                   two survivors caught by widened cases; two listed
+r09   ``r09_refloorplan.rst``                      spectral 462.864 um wide, die 1,558.848 um; every level placed
+r10   ``r10_tile_clock_tree.rst``                  port hold window, SRAM clock lead and the north SRAM row's track grid
+r11   ``r11_first_routed_pass.rst``                LANES = 4; both partitions routed to GDS; ECO on extracted parasitics
+r12   ``r12_signoff_closing.rst``                  the tile's sign-off misses mended; spectral meets in the flow
+r13   ``r13_repeatable_layouts.rst``               layouts rebuild exactly; ports after the ECO one corner at a time; the top routes clean
+r14   ``r14_port_references_and_top_grid.rst``     port references after extraction; spectral base and the revised tile pass; the top's drop closes
+r15   ``r15_amplitude_slice_and_port_clocks.rst``  amplitude slice in the hub; the top's stream pin registers ahead of the mean; spectral's revision buffers at its pins
+====  ===========================================  ============================================================
