@@ -48,49 +48,51 @@ Closed:
   LANES = 4, the Murphi models, the testbench and its coverage, the flow
   from synthesis to GDS, the scan shift simulation, the four-state reset
   check, the revision pin check and the flat timing script.
-- `obj_tile`, base outline: `SIGNOFF PASS obj_tile-base: 28 passed`
-  (tile-base8).
+- `obj_tile`, base outline: `SIGNOFF PASS obj_tile-base: 28 passed` (tile-
+  base8).
 - `obj_tile`, revised outline: `SIGNOFF PASS obj_tile-revision: 27 passed`
   (tile-rev3).
-- `spectral`, base outline: `SIGNOFF PASS spectral-base: 28 passed`
-  (spectral-base6).
-- The top's drop from the planned bumps (review finding B3): 1.86% on VDD
-  and 1.32% on VSS against its 2%, with the tiles' and `spectral`'s power
-  (top-base3).
+- `spectral`, base outline: `SIGNOFF PASS spectral-base: 28 passed` (spectral-
+  base6).
+- The top's drop from the planned bumps (review finding B3): 1.86% on VDD and
+  1.32% on VSS against its 2%, with the tiles' and `spectral`'s power (top-
+  base3).
 - The amplitude stream's setup and hold at the top. A register slice in the
-  hub now takes the stream before `spectral` (an RTL change), and the
-  top's load, position and amplitude pin registers are clocked 17 to
-  102 ps ahead of the mean on purpose, so that their inputs hold without
-  delay cells. All of those inputs meet in top-base2, and the top's hold
-  meets at every corner.
-- A clean clone with an empty HOME passes `.ci/run` (commit 292b41c, no step failed,
-  1,880 s) and rebuilds the base outline's three DEFs and the tile's GDS
-  byte for byte.
+  hub now takes the stream before `spectral` (an RTL change), and the top's
+  load, position and amplitude pin registers are clocked 17 to 102 ps ahead
+  of the mean on purpose, so that their inputs hold without delay cells. All
+  of those inputs meet in top-base2, and the top's hold meets at every
+  corner.
+- A clean clone with an empty HOME passes `.ci/run` (commit 292b41c, no step
+  failed, 1,880 s) and rebuilds the base outline's three DEFs and the tile's
+  GDS byte for byte.
 
 Open (every miss is in `signoff/pending` with its figure):
 
-- The top, base outline: the whole run top-base2 failed slack and clocks, then stopped at DRC when the disk filled; top-base3 repeats it and had passed 23 checks, DRC still running, when these figures were taken. Setup
-  misses by 22.6 ps on 85 endpoints behind `objout_tready`: the ready
-  drives the unload stage's enable of about 130 registers through three
-  gates and a buffer tree, their hold needs delay cells, and setup then
-  misses. A clock gate on the unload stage's data registers would leave the
-  ready one enable pin to drive; that RTL change is not made. One clock
-  leaf is 1.8 ps over the 60 ps slew limit at the typical corner.
+- The top, base outline: the whole run top-base2 failed slack and clocks, then
+  stopped at DRC when the disk filled; top-base3 repeats it and had passed
+  23 checks, DRC still running, when these figures were taken. Setup misses
+  by 22.6 ps on 85 endpoints behind `objout_tready`: the ready drives the
+  unload stage's enable of about 130 registers through three gates and a
+  buffer tree, their hold needs delay cells, and setup then misses. A clock
+  gate on the unload stage's data registers would leave the ready one enable
+  pin to drive; that RTL change is not made. One clock leaf is 1.8 ps over
+  the 60 ps slew limit at the typical corner.
 - The revised outline: the top passes sign-off's timing, clocks, LVS,
-  equivalence and gate-level runs without DRC (toprev-1), and its drop is
-  in the run toprev-ir1 with this outline's own bumps; its `levels` check
-  fails, since `spectral`'s revision has not passed. `spectral` has had no whole run since
-  spectral-rev1; its r15 layout reads -4.5 ps (specrev-t1) and stands at
-  66.04% utilization against 66%.
-- The placement stage gives every port buffer the first region on VDD,
-  because it walks the buffer's supply pin (r15). The one-line fix changes
-  every level's placement, and with it the partitions' signed-off layouts,
-  so it is not made; `spectral`'s revision makes its input buffers at the
+  equivalence and gate-level runs without DRC (toprev-1), and its drop is in
+  the run toprev-ir1 with this outline's own bumps; its `levels` check
+  fails, since `spectral`'s revision has not passed. `spectral` has had no
+  whole run since spectral-rev1; its r15 layout reads -4.5 ps (specrev-t1)
+  and stands at 66.04% utilization against 66%.
+- The placement stage gives every port buffer the first region on VDD, because
+  it walks the buffer's supply pin (r15). The one-line fix changes every
+  level's placement, and with it the partitions' signed-off layouts, so it
+  is not made; `spectral`'s revision makes its input buffers at the
   floorplan instead.
 - The flow's extraction of the top gives its long clock nets up to 17% less
   capacitance than sign-off's (r14).
-- RTL freeze is not declared: the clock gate on the unload stage above is
-  an RTL change that sign-off's timing of the top calls for.
+- RTL freeze is not declared: the clock gate on the unload stage above is an
+  RTL change that sign-off's timing of the top calls for.
 
 ## Building and testing
 
