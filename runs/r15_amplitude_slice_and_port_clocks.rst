@@ -143,4 +143,7 @@ cover) passes slack, clocks, LVS, equivalence, gate-level runs, routing and
 the rest. It fails ``levels``, since ``spectral``'s revision has not passed
 a whole run, and its drop check could not run: the bump file served the
 base outline, whose top row lies off the revised outline's straps. Each
-outline now has its own file of bumps, and toprev-ir1 runs the drop again.
+outline now has its own file of bumps. With them, toprev-ir1 reads 2.11%
+on VDD (14.8 mV at a port register clock buffer by the hub's north end)
+and 2.07% on VSS, against 2%: the revised outline holds four rows of bumps
+where the base holds five, and the hub draws the most current.

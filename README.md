@@ -79,9 +79,9 @@ Open (every miss is in `signoff/pending` with its figure):
   pin to drive; that RTL change is not made. One clock leaf is 1.8 ps over
   the 60 ps slew limit at the typical corner.
 - The revised outline: the top passes sign-off's timing, clocks, LVS,
-  equivalence and gate-level runs without DRC (toprev-1), and its drop is in
-  the run toprev-ir1 with this outline's own bumps; its `levels` check
-  fails, since `spectral`'s revision has not passed. `spectral` has had no
+  equivalence and gate-level runs without DRC (toprev-1). Its drop, with
+  this outline's own four rows of bumps, is 2.11% on VDD and 2.07% on VSS
+  against 2% (toprev-ir1). Its `levels` check fails, since `spectral`'s revision has not passed. `spectral` has had no
   whole run since spectral-rev1; its r15 layout reads -4.5 ps (specrev-t1)
   and stands at 66.04% utilization against 66%.
 - The placement stage gives every port buffer the first region on VDD, because
