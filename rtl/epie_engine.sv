@@ -633,13 +633,13 @@ module epie_engine
 
   // amplitude register slice at the north pins
   //
-  // The slice stands in the strip above spectral. Driven straight from the
-  // pins, spectral's amplitude registers had a window that the top could
-  // not meet at setup and hold together: the pin paths pay the derate on
-  // the whole clock tree of the top and of the partition. The ready is
-  // combinational from the slice's valid and spectral's registered ready,
-  // so the slice passes one beat a cycle, and held low until the cycle
-  // after the hub's reset ends.
+  // The slice stands at the north end of the channel between the hub and
+  // spectral. Driven straight from the pins, spectral's amplitude registers
+  // had a window that the top could not meet at setup and hold together:
+  // the pin paths pay the derate on the whole clock tree of the top and of
+  // the partition. The ready is combinational from the slice's valid and
+  // spectral's registered ready, so the slice passes one beat a cycle, and
+  // held low until the cycle after the hub's reset ends.
   logic        amp_open_q;
   logic        amp_slice_valid_q;
   logic        amp_slice_last_q;

@@ -38,7 +38,7 @@ lib = { slow = "build/spectral/$outline/spectral_slow.lib", fast = "build/spectr
 
 [[timing.offset]]
 name = ["u_objin_inlet.pin_*", "u_position_inlet.pin_*", "amp_slice_*"]
-reason = "the stream inputs' pin registers are clocked 20 to 100 ps ahead of the mean flop on branches of their own, so that their inputs meet hold without delay cells; with the mean's clock the 0 to 330 ps input budget and the derate on a 900 ps tree left no window at the slow and the fast corner together"
+reason = "the stream inputs' pin registers are clocked up to about 110 ps ahead of the mean flop on branches of their own, so that their inputs meet hold without delay cells; with the mean's clock the 0 to 330 ps input budget and the derate on a 900 ps tree left no window at the slow and the fast corner together"
 
 [[inserted]]
 hold = { scan_en = 0 }
