@@ -140,8 +140,11 @@ hold at the final stage (0 ps worst slack at the slow corner alone), with
 its 214 input registers 4 to 110 ps ahead of the mean. The run toprev-1
 (every check but DRC and those of the RTL alone, which the base runs
 cover) passes slack, clocks, LVS, equivalence, gate-level runs, routing and
-the rest. It fails ``levels``, since ``spectral``'s revision has not passed
-a whole run, and its drop check could not run: the bump file served the
+the rest. It fails ``levels``: ``spectral``'s revision has not passed a whole
+run, and the tile's pass tile-rev3 no longer counts, because sign-off holds
+a partition's pass to the RTL it judged and ``rtl/epie_engine.sv`` changed
+since. The same holds for tile-base8 and spectral-base6 at the base top, so
+every partition needs a new whole run on the present RTL, and its drop check could not run: the bump file served the
 base outline, whose top row lies off the revised outline's straps. Each
 outline now has its own file of bumps. With them, toprev-ir1 reads 2.11%
 on VDD (14.8 mV at a port register clock buffer by the hub's north end)

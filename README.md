@@ -81,9 +81,12 @@ Open (every miss is in `signoff/pending` with its figure):
 - The revised outline: the top passes sign-off's timing, clocks, LVS,
   equivalence and gate-level runs without DRC (toprev-1). Its drop, with
   this outline's own four rows of bumps, is 2.11% on VDD and 2.07% on VSS
-  against 2% (toprev-ir1). Its `levels` check fails, since `spectral`'s revision has not passed. `spectral` has had no
-  whole run since spectral-rev1; its r15 layout reads -4.5 ps (specrev-t1)
-  and stands at 66.04% utilization against 66%.
+  against 2% (toprev-ir1). Its `levels` check fails: the partitions'
+  passes predate the RTL change of r15, which sign-off holds them to, so
+  `obj_tile` (both outlines) and `spectral` (base) each need a new whole
+  run, as will the base top's. `spectral`'s revision has had no whole run
+  since spectral-rev1; its r15 layout reads -4.5 ps (specrev-t1) and stands
+  at 66.04% utilization against 66%.
 - The placement stage gives every port buffer the first region on VDD, because
   it walks the buffer's supply pin (r15). The one-line fix changes every
   level's placement, and with it the partitions' signed-off layouts, so it
