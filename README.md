@@ -63,9 +63,9 @@ Closed:
   of the mean on purpose, so that their inputs hold without delay cells. All
   of those inputs meet in top-base2, and the top's hold meets at every
   corner.
-- A clean clone with an empty HOME passes `.ci/run` (commit 292b41c, no step
-  failed, 1,880 s) and rebuilds the base outline's three DEFs and the tile's
-  GDS byte for byte.
+- A clean clone with an empty HOME passes `.ci/run` (commit 3f0eb85, exit 0,
+  flow 1,574 s) and rebuilds the top's base DEF and the tile's GDS byte for
+  byte.
 
 Open (every miss is in `signoff/pending` with its figure):
 
