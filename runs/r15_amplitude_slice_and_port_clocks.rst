@@ -90,11 +90,13 @@ Whole run top-base2::
 Hold now meets at every corner; the two hold rows of the pending list no
 longer match anything. top-base2 then stopped in DRC when the disk filled
 (its report was not written), and top-base3 repeats it with ``--record``.
-When this record was written, top-base3 had passed 23 checks (bench,
-coverage, mutants and gate-level runs, equivalence, LVS, routing, power,
-the drop at 1.86% on VDD and 1.32% on VSS from the planned bumps, and the
-rest) and was still in DRC, so its verdict and the run table's row for the
-top are not in this record. The clock slew miss is at one leaf buffer
+It ends::
+
+  SIGNOFF FAIL epie_engine-base (not signed off): 26 passed; failed: levels;
+  open: slack, clocks
+
+with DRC, LVS and the drop (1.86% on VDD, 1.32% on VSS from the planned
+bumps) passing, and its 17 figures in the run table (``runs/signoff.csv``). The clock slew miss is at one leaf buffer
 (``clkbuf_leaf_213_clk``, BUFx24, 39 tile hub registers at the west end of
 their region); top-base1's tree had none.
 

@@ -69,9 +69,9 @@ Closed:
 
 Open (every miss is in `signoff/pending` with its figure):
 
-- The top, base outline: the whole run top-base2 failed slack and clocks, then
-  stopped at DRC when the disk filled; top-base3 repeats it and had passed
-  23 checks, DRC still running, when these figures were taken. Setup misses
+- The top, base outline: the whole run top-base3 (with `--record`) ends
+  `SIGNOFF FAIL epie_engine-base: 26 passed; failed: levels; open: slack,
+  clocks`. DRC, LVS, the drop and every other check pass. Setup misses
   by 22.6 ps on 85 endpoints behind `objout_tready`: the ready drives the
   unload stage's enable of about 130 registers through three gates and a
   buffer tree, their hold needs delay cells, and setup then misses. A clock
