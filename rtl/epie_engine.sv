@@ -385,6 +385,7 @@ module epie_engine
   xfer_ctrl u_xfer (
     .clk              (clk),
     .rst_n            (hub_rst_n),
+    .test_mode        (test_mode),
     .run              (run),
     .target           (target),
     .load             (load),

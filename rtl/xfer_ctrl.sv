@@ -9,6 +9,7 @@
 module xfer_ctrl (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // control register, now and after this cycle
   input  logic         run,
@@ -358,10 +359,23 @@ module xfer_ctrl (
     end
   end
 
+  // The data register's clock is gated by the stage's load enable, so that
+  // objout_tready drives one enable pin, not the enable muxes of 128
+  // registers across the south edge; test_mode holds the gate open for scan.
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (!objout_tvalid || objout_tready),
+    .test_mode (test_mode),
+    .gclk      (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    objout_tdata <= spare_valid ? spare_data : fifo_head[127:0];
+  end
+
   always_ff @(posedge clk) begin
-    if (!objout_tvalid || delivered) begin
-      objout_tdata <= spare_valid ? spare_data : fifo_head[127:0];
-    end
     if (out_pop) begin
       spare_last <= fifo_head[128];
       spare_data <= fifo_head[127:0];
