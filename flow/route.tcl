@@ -57,9 +57,11 @@ save_stage route
 
 # Edges of a congestion report whose usage exceeds their capacity. The
 # report also lists edges that are exactly full, which the router can
-# still complete.
+# still complete. A route that finds no congestion stores no markers and
+# writes no report.
 proc overflowing_edges {report} {
-  if {![file exists $report]} { return 0 }
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers eq "NULL" || [$markers getMarkerCount] == 0} { return 0 }
   set file [open $report]
   set count 0
   foreach line [split [read $file] \n] {
@@ -73,9 +75,15 @@ proc overflowing_edges {report} {
 
 # The incremental route has few rip-up rounds, and left an edge or two over
 # where repair crowded buffers, so a full route follows when it overflows.
+# The block keeps the markers of the last route that found congestion, and
+# a route that finds none writes those old markers into its own report: at
+# the top, a full route with no overflow reported the incremental route's
+# one edge. They are removed first.
 set report $stage_dir/route_congestion_repaired.rpt
 if {[overflowing_edges $report] > 0} {
+  odb::dbMarkerCategory_destroy [[ord::get_db_block] findMarkerCategory "Global route"]
   set report $stage_dir/route_congestion_final.rpt
+  file delete $report
   global_route -allow_congestion -congestion_report_file $report
   estimate_parasitics -global_routing
   report_stage route
