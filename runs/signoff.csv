@@ -19,18 +19,18 @@ epie_engine-base,wire_length_um,883194
 obj_tile-base,bench_cycles_per_position,4096
 obj_tile-base,bench_lanes,4
 obj_tile-base,bench_release_cycles,13
-obj_tile-base,cell_area_um2,4364.41
+obj_tile-base,cell_area_um2,4362.39
 obj_tile-base,core_area_um2,48919.1
 obj_tile-base,die_area_um2,48960
 obj_tile-base,excepted_endpoints,0
 obj_tile-base,exceptions,1
-obj_tile-base,hold_slack_ns,0.009512
+obj_tile-base,hold_slack_ns,0.009505
 obj_tile-base,period_ns,0.7407
-obj_tile-base,power_mw,121.149
-obj_tile-base,setup_slack_ns,0.008086
+obj_tile-base,power_mw,121.141
+obj_tile-base,setup_slack_ns,0.006305
 obj_tile-base,synth_cells,25401
 obj_tile-base,timed_endpoints,22638
-obj_tile-base,wire_length_um,598340
+obj_tile-base,wire_length_um,598360
 obj_tile-revision,bench_cycles_per_position,4096
 obj_tile-revision,bench_lanes,4
 obj_tile-revision,bench_release_cycles,13
