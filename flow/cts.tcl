@@ -301,6 +301,9 @@ if {$::env(PORT_REGISTER_LEAD) ne ""} {
     incr index
   }
   puts "cts: [dict size $registers] input port registers on $index branches"
+  if {$::env(CLOCK_BUFFER_SPREAD) ne ""} {
+    set_placement_padding -instances [get_cells port_clock_buffer_*] -left 8 -right 8
+  }
   detailed_placement
 
   # Second choice of taps, from each branch's measured delay. The tap is
@@ -339,6 +342,34 @@ if {$::env(PORT_REGISTER_LEAD) ne ""} {
   set arrivals [lmap branch $lead_branches { arrival [lindex $branch 0] }]
   puts [format "cts: input port registers clocked %.1f to %.1f ps ahead of the mean flop" \
     [expr {$mean_arrival - [tcl::mathfunc::max {*}$arrivals]}] [expr {$mean_arrival - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+
+# Clock buffers in rows next to each other share the supply rail between
+# them, which padding does not keep apart. At the revised top two of them,
+# one above the other at a row's end, drew 2.04% of static drop on VSS
+# against 2%, and four input port register buffers side by side 2.01% on
+# VDD. A layout that sets CLOCK_BUFFER_SPREAD pads those buffers as the
+# tree's are padded, and moves the upper of each stacked pair 16 sites
+# along its row.
+if {$::env(CLOCK_BUFFER_SPREAD) ne ""} {
+  set clock_buffers [lmap inst [$block getInsts] {
+    if {[regexp {^(clkbuf_|port_clock_buffer_|sram_clock_)} [$inst getName]]} { set inst } else continue
+  }]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved 0
+  foreach lower $clock_buffers {
+    set below [$lower getBBox]
+    foreach upper $clock_buffers {
+      set above [$upper getBBox]
+      if {[$above yMin] != [$below yMax]} continue
+      if {[$above xMin] >= [$below xMax] + 8 * $site_width || [$above xMax] <= [$below xMin] - 8 * $site_width} continue
+      lassign [$upper getLocation] x y
+      $upper setLocation [expr {$x + 16 * $site_width}] $y
+      incr moved
+    }
+  }
+  detailed_placement
+  puts "cts: $moved clock buffers moved off the rows next to others"
 }
 
 # Port budgets now count from the tree's mean arrival

@@ -74,6 +74,9 @@ PORT_SETUP_MARGIN_epie_engine := 5
 # clock branches of their own (flow/cts.tcl)
 PORT_REGISTER_LEAD_epie_engine := 80
 PORT_REGISTER_INPUTS_epie_engine := amp_* pos_* objin_* objout_tready
+# Clock buffers of the revised top kept apart (flow/cts.tcl). Its bumps
+# have four rows where the base has five, and its drop was over 2%.
+CLOCK_BUFFER_SPREAD_epie_engine_revision := 1
 # The top's nets at the tiles' pins, and its core reset, run along the
 # corridor. They keep to M4 and up, so that each long run takes M4 or M6.
 CORRIDOR_LAYERS_epie_engine := M4-M7
@@ -97,6 +100,7 @@ export SINGLE_CORNER_REPAIR := $(SINGLE_CORNER_REPAIR_$(LEVEL))
 export PORT_SETUP_MARGIN := $(PORT_SETUP_MARGIN_$(LEVEL))
 export PORT_REGISTER_LEAD := $(PORT_REGISTER_LEAD_$(LEVEL))
 export PORT_REGISTER_INPUTS := $(PORT_REGISTER_INPUTS_$(LEVEL))
+export CLOCK_BUFFER_SPREAD := $(CLOCK_BUFFER_SPREAD_$(LEVEL)_$(OUTLINE))
 DESIGN_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
 export DESIGN_REPAIR_HOOK PLACE_OPTIONS_HOOK
