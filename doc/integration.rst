@@ -18,23 +18,22 @@ registers, because the port budgets (300 ps north, 330 ps south) are
 counted from that arrival and not from the ``clk`` pin. The arrival is
 published per corner with each release:
 
-==========  ========  ============  ============
-clock       corner    arrival (ps)  run
-==========  ========  ============  ============
-``clk``     slow      894.2         r15, ``make port-latency``
-``clk``     fast      580.0         r15
-``reg_clk`` slow      317.7         r15
-``reg_clk`` fast      199.9         r15
-==========  ========  ============  ============
+==========  ========  ==================  ======================
+clock       corner    flow, arrival (ps)  sign-off, arrival (ps)
+==========  ========  ==================  ======================
+``clk``     slow      814.0               847.5
+``clk``     fast      521.0               552.2
+``reg_clk`` slow      376.2               403.4
+``reg_clk`` fast      253.9               277.8
+==========  ========  ==================  ======================
 
-These come from the flow's extraction of the routed top in the base
-outline. Sign-off extracts the top with OpenROAD's extractor, which gives
-the top's long clock nets up to 17% more capacitance than the flow's: on
-the r14 layout its reference register's clock came at 945.1 ps (late, slow
-corner) against the flow's 895.7 ps, and at 541.9 ps (early, fast corner)
-against 502.2 ps (sign-off timing run top-t6). Until the published figure
-is taken from sign-off's extraction, a neighbour should allow 50 ps at the
-slow corner and 40 ps at the fast one.
+The flow's figures come from ``make port-latency`` on the routed top in the
+base outline (r16). Sign-off's are the clock arrival at the register that
+it takes as each port's reference, from its timing run top-t3 on the same
+layout. Sign-off extracts the top with OpenROAD's extractor, which gives
+the top's long clock nets up to 17% more capacitance than the flow's, so
+its arrivals come about 30 ps later. A neighbour should take sign-off's
+figures.
 
 The revised outline gives the frame pre-processor a strip 18.9 um deep along
 the whole north edge. North pins keep their order and x positions and move

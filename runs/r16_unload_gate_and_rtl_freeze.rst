@@ -1,0 +1,121 @@
+=====================================
+r16: unload clock gate and RTL freeze
+=====================================
+
+Commits e49a509 to the commit that adds this record (LANES = 4). Every
+level was rebuilt from a clean build folder on a new machine. The
+partitions' base layouts and the revised tile came out byte for byte those
+of r14 and r15 (final DEF of the tile 58d129de, MD5), so their figures
+stand. Figures are from the flow's stage summaries or from the sign-off
+runs named with them.
+
+The unload ready (RTL)
+======================
+
+In r15 the top's base outline missed setup by 22.6 ps on 85 endpoints, all
+behind ``objout_tready``. The ready steered the load enable of the unload
+stage's 128 data registers through three gates and a buffer tree across the
+south edge. Their hold needed delay cells on that tree, and setup then
+missed. The data registers now take a gated clock (``u_out_gate`` in
+``xfer_ctrl``, an ICG whose enable is ``!objout_tvalid || objout_tready``,
+held open by ``test_mode``), so the ready drives one enable pin and the
+stage's valid, last and occupancy registers. The top synthesizes to 38,132
+cells (was 38,283). The bench's 15 items pass, and so does the mutants
+check.
+
+=================================  ===================  ====================
+top, base outline                  r15 (top-base2)      r16 (top-t3)
+=================================  ===================  ====================
+flow, final stage, slow corner     -19.9 ps             0.0 ps
+sign-off setup, SS                 -22.6 ps, 85 ends    +17.8 ps
+sign-off hold, FF                  met                  +3.5 ps
+clock slew at one leaf, TT         61.8 ps (60 max)     passes (top-t1)
+=================================  ===================  ====================
+
+The slew miss went with the new tree: top-t1 (clocks) passes on a layout
+that differs from the final one only by the router fix below.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit e49a509. It is the last change that the runs
+called for: every other miss of r15 and r16 is in the layout. From here an
+RTL change needs a reason from a report, a review finding or a failing
+test, and voids every level's sign-off pass, because the sign-off command
+holds a partition's pass to the RTL it judged.
+
+Two flow faults found on the way
+================================
+
+The top's base route stopped with one edge over capacity, although the
+full route after repair had none. The block keeps the congestion markers
+of the last route that found congestion, and a route that finds none
+writes those old markers into its own report (the router warns of this).
+The stage now clears them before the full route, and counts a route that
+stores no markers as having no overflow.
+
+Detailed routing then left three end-of-line violations on M2 at one flop
+of the probe scaling (``u_probe_scale.shifted[10][13]``), and routing its
+net again left them. The detailed route stage now moves each cell named in
+a violation four sites along its row (then four back, then eight) and
+routes its nets again. Four sites cleared the flop. The partitions'
+routes have no violations, and both stages gave them the same databases.
+
+The revised top's drop
+======================
+
+toprev-ir2 read 2.005% on VDD at ``port_clock_buffer_17`` and 2.039% on
+VSS at ``clkbuf_16_1_0_clk``, against 2%. Away from those spots the hub
+read 5 to 10 mV. The VSS spot is two clock buffers one above the other at
+a row's west end, which share the rail between their rows. The VDD spot is
+four of the input port registers' buffers side by side at the hub's north
+end, which had no padding. The clock tree stage now pads those buffers as
+the tree's are padded, and moves the upper buffer of each stacked pair
+16 sites along its row (``CLOCK_BUFFER_SPREAD``, set for the revised top
+only).
+
+==========  ==============  ==============
+drop        toprev-ir2      toprev-ir3
+==========  ==============  ==============
+VDD         2.005%          1.544%
+VSS         2.039%          1.411%
+==========  ==============  ==============
+
+On the base top the same moves cost setup at the unload ready (-7.2 ps at
+``occupancy[4]``) and hold at one amplitude input (-0.7 ps) in top-t2,
+and its drop already met with five bump rows, so it is not set there.
+The revised top's timing run toprev-t2 misses setup by 2.9 ps on 7
+``objin_tdata`` pin registers and hold by 2.0 ps at the fast corner on 4
+registers behind ``objout_tready``. Both are in the pending list.
+
+Sign-off runs
+=============
+
+==============  ==========  ===================================================
+run             level       result
+==============  ==========  ===================================================
+tile-base9      obj_tile    SIGNOFF PASS obj_tile-base: 27 passed (recorded)
+                base        setup +6.3 ps, hold +9.5 ps
+top-t1          top base    slack and clocks pass (layout before the router fix)
+top-t2          top base    slack fails with the buffer spread (not kept)
+top-t3          top base    slack passes: setup +17.8 ps, hold +3.5 ps
+toprev-ir2/3    top rev.    drop, before and after the spread
+toprev-t2       top rev.    slack: -2.9 ps setup, -2.0 ps hold
+==============  ==========  ===================================================
+
+Mutants
+=======
+
+The new RTL gives the mutants check a new draw. It passes with four
+survivors. Bit 16 of ``AMP_ERRORS`` was known. A probe store offset mutant
+reads X, which the mutant runs' simulator truncates back to the RTL's
+index, while the four-state simulator fails ``workload`` on it. The frame
+bank 0 and ``job_beta`` mutants are equivalent at the ports. The testbench
+notes give the reasoning. No equivalence proof was run for the last two.
+
+Not run
+=======
+
+Whole runs of the revised tile, of ``spectral``'s revision and of the
+revised top. DRC on the revised top. ``spectral``'s revision is still
+0.04 points over its 66% utilization.
