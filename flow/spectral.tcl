@@ -77,4 +77,21 @@ if {$outline eq "revision"} {
     $port_buffers addInst [$block findInst [get_full_name $buffer]]
   }
   puts "floorplan: [llength [$port_buffers getInsts]] input buffers at their pins"
+
+  # An amplitude input is its pin's buffer and a short wire to the capture
+  # register, and repairs leave these paths alone. The ports stage's hold
+  # repair had put a 27 ps buffer behind 25 of them that already met hold,
+  # and sign-off then read setup -4.5 ps there. Left alone, they met setup
+  # by 32 ps and hold by 2 ps at the slow corner in sign-off. The scan swap
+  # recreates every flop, which a dont_touch net on its D pin refuses
+  # (ODB-0372), so the revision swaps them here and the floorplan stage
+  # finds none left.
+  swap_scan_flops [get_ports scan_en]
+  foreach port [get_ports amp_data*] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    $net setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  }
 }
