@@ -53,6 +53,13 @@ CLOCKS_epie_engine := clk reg_clk
 PLACE_DENSITY_obj_tile ?= 0.60
 PLACE_DENSITY_spectral ?= 0.60
 PLACE_DENSITY_epie_engine ?= 0.60
+# An outline may set its own density. The revision keeps 17 um between
+# spectral's SRAM rows, and at 0.60 the repair on global routes added
+# 650 um2 of cells to the clock tree stage's 15,460, which ended at 66.04%
+# against the 66% limit. At 0.62 it added 40 um2 and the layout ended at
+# 65.55%. At 0.55 the clock tree came out 50 ps longer, and global route
+# still missed setup by 240 ps after repair.
+PLACE_DENSITY_spectral_revision ?= 0.62
 # The partitions repair their ports once more with one corner loaded at a
 # time (flow/ports.tcl, flow/holds.tcl). At the top the two stages undo
 # each other on the amp_data inputs that pass straight to spectral: the
@@ -93,7 +100,7 @@ BLOCK_FAST_LIBS := $(BLOCK_LIBS:_slow.lib=_fast.lib)
 export LEVEL OUTLINE THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export BLOCK_LEFS BLOCK_LIBS DONT_USE_CELLS SDC_FILE STAGE_DIR NETLIST
 export SCAN_CHAINS := $(SCAN_CHAINS_$(LEVEL))
-export PLACE_DENSITY := $(PLACE_DENSITY_$(LEVEL))
+export PLACE_DENSITY := $(or $(PLACE_DENSITY_$(LEVEL)_$(OUTLINE)),$(PLACE_DENSITY_$(LEVEL)))
 export ROUTING_LAYERS := $(ROUTING_LAYERS_$(LEVEL))
 export CORRIDOR_LAYERS := $(CORRIDOR_LAYERS_$(LEVEL))
 export SINGLE_CORNER_REPAIR := $(SINGLE_CORNER_REPAIR_$(LEVEL))
