@@ -88,6 +88,44 @@ The revised top's timing run toprev-t2 misses setup by 2.9 ps on 7
 ``objin_tdata`` pin registers and hold by 2.0 ps at the fast corner on 4
 registers behind ``objout_tready``. Both are in the pending list.
 
+``spectral``, revised outline
+=============================
+
+The 26 inputs that missed in specrev-t1 were not clocked early in the flow
+(their registers sit 2.3 ps before the mean). The ports stage's hold repair
+at the slow corner padded inputs that already met hold: ``amp_data[35]``
+went from hold +8.0 ps and setup +34.7 ps to hold +45 ps and setup +0.3 ps
+with a 27 ps buffer, and sign-off's reference register, 5.7 ps later than
+the flow's, made that -3.6 to -4.5 ps. The same repair downsized
+``scan_in[5]``'s port buffer. The revision's floorplan now swaps the scan
+flops first and marks each ``amp_data`` pin net, its input buffer and the
+buffer's net to the capture register as dont_touch.
+
+Most of the 0.04 points over 66% came from the repair on global-route
+wires, which added 650 um2 of cells at a placement density of 0.60 (the
+base added 285). The flow now takes a density per outline, and the
+revision's is 0.62, where that repair added 40 um2.
+
+======================================  ==================  ==================
+``spectral`` revision                   r15 layout          r16 layout
+======================================  ==================  ==================
+utilization, final                      66.04%              65.55%
+router violations                       0                   0
+flow, final stage                       -1.0 ps             -2.6 ps (``scan_out[9]``, an output)
+sign-off setup / hold                   -4.5 / +9.6 ps      +4.8 / +2.1 ps
+======================================  ==================  ==================
+
+These runs were made in a separate build folder from the same commits
+(specrev-t1 there is a rebuild of the r15 layout and reads the same
+-4.5 ps). specrev-h3 passes slack (36 of 36 items), placement, clocks and
+routing. Its DRC was stopped after 59 of 160 windows to free the machine,
+so DRC of this layout is not judged. The amplitude inputs hold by only
+2.1 ps at the slow corner, and since they are dont_touch the flow cannot pad
+them if the tree moves. Tried and not kept: a density of 0.55 (the tree
+came out 50 ps longer, -242.5 ps after repair at global route), and the
+scan swap at the start of the revision branch (42 router violations, M6
+shorts over two frame buffer SRAMs).
+
 Sign-off runs
 =============
 
@@ -117,5 +155,6 @@ Not run
 =======
 
 Whole runs of the revised tile, of ``spectral``'s revision and of the
-revised top. DRC on the revised top. ``spectral``'s revision is still
-0.04 points over its 66% utilization.
+revised top. DRC on the revised top and on ``spectral``'s r16 revision.
+The revised top has not been rebuilt on ``spectral``'s r16 revision views,
+so toprev-t2 and toprev-ir3 judge it with the r15 views.
