@@ -47,10 +47,10 @@ B1    serious   Tile cells do not fit at 60% and 66%.           Tiles 240 um wid
                                                                 clocks ahead of their flops, cells counted at   the floorplan derived from it (``spectral`` 410.4 um
                                                                 synthesis and as placed.                        wide at LANES = 4); the floorplan check in both
                                                                                                                 outlines (r09, r11)
-B2    serious   The top tree balanced at partition pins, not    Balance at the registers from the partitions'   Flat timing across the hierarchy (r14): mean arrival  covered
-                at their registers, costs 300 ps on the         timing views; 75% of the period outside         at every partition's registers and the top's within
-                corridor.                                       each partition port.                            16 ps slow and fast; its setup miss (-8.0 ps, into
-                                                                                                                ``spectral``) is listed
+B2    serious   The top tree balanced at partition pins, not    Balance at the registers from the partitions'   Flat timing across the hierarchy (r16): setup         covered
+                at their registers, costs 300 ps on the         timing views; 75% of the period outside         +9.3 ps slow, hold +9.7 ps fast; the mean arrival at
+                corridor.                                       each partition port.                            every partition's registers and the top's within
+                                                                                                                31 ps slow and 27 ps fast
 B3    serious   A 100 um bump array gives about 7% drop.        Bumps 50 um apart, each feeding 16 um of its    Sign-off drop check at the top with those sources     covered
                                                                 M9 strap.                                       and every partition's power (run top-base1): 1.72%
                                                                                                                 on VDD, 1.53% on VSS, against 2%

@@ -49,6 +49,10 @@ r13     epie_engine  base      final      0         0          0          0     
 r15     spectral     revision  final      -1.0      -1.0       0          0         0      16,130       118,732
 r15     epie_engine  base      final      -19.9     -303       0          0         0      7,715        50,649
 r15     epie_engine  revision  final      0         0          0          0         0      7,811        52,836
+r16     epie_engine  -         synthesis  -         -          -          -         -      -            38,132
+r16     epie_engine  base      final      0         0          0          0         0      7,971        51,527
+r16     epie_engine  revision  final      0         0          0          0         0      8,346        52,612
+r16     spectral     revision  final      -2.6      -          0          0         0      15,754       -
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the
@@ -77,4 +81,5 @@ r12   ``r12_signoff_closing.rst``                  the tile's sign-off misses me
 r13   ``r13_repeatable_layouts.rst``               layouts rebuild exactly; ports after the ECO one corner at a time; the top routes clean
 r14   ``r14_port_references_and_top_grid.rst``     port references after extraction; spectral base and the revised tile pass; the top's drop closes
 r15   ``r15_amplitude_slice_and_port_clocks.rst``  amplitude slice in the hub; the top's stream pin registers ahead of the mean; spectral's revision buffers at its pins
+r16   ``r16_unload_gate_and_rtl_freeze.rst``       unload clock gate; RTL freeze at e49a509; the revised top's clock buffers apart; spectral's revision under 66%
 ====  ===========================================  ============================================================

@@ -141,6 +141,23 @@ toprev-ir2/3    top rev.    drop, before and after the spread
 toprev-t2       top rev.    slack: -2.9 ps setup, -2.0 ps hold
 ==============  ==========  ===================================================
 
+Flat timing
+===========
+
+``make flat-timing`` on the r16 base layouts (every level's final netlist
+and parasitics, review finding B2) now meets at both corners:
+
+====================================  ==========  ==========
+flat timing, base outline             slow        fast
+====================================  ==========  ==========
+worst setup / hold                    +9.3 ps     +9.7 ps
+mean ``clk`` arrival, top             868.3 ps    486.7 ps
+mean ``clk`` arrival, partitions      854.7 to    478.2 to
+                                      885.0 ps    504.7 ps
+====================================  ==========  ==========
+
+In r14 it missed setup by 8.0 ps into ``spectral``.
+
 Mutants
 =======
 
