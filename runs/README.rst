@@ -52,7 +52,7 @@ r15     epie_engine  revision  final      0         0          0          0     
 r16     epie_engine  -         synthesis  -         -          -          -         -      -            38,132
 r16     epie_engine  base      final      0         0          0          0         0      7,971        51,527
 r16     epie_engine  revision  final      0         0          0          0         0      8,346        52,612
-r16     spectral     revision  final      -2.6      -          0          0         0      15,754       -
+r16     spectral     revision  final      -2.6      -2.6       0          0         0      15,754       116,734
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the

@@ -139,6 +139,7 @@ top-t2          top base    slack fails with the buffer spread (not kept)
 top-t3          top base    slack passes: setup +17.8 ps, hold +3.5 ps
 toprev-ir2/3    top rev.    drop, before and after the spread
 toprev-t2       top rev.    slack: -2.9 ps setup, -2.0 ps hold
+toprev-t3       top rev.    slack on spectral's r16 views: -8.7 ps setup, hold met
 ==============  ==========  ===================================================
 
 Flat timing
@@ -173,5 +174,8 @@ Not run
 
 Whole runs of the revised tile, of ``spectral``'s revision and of the
 revised top. DRC on the revised top and on ``spectral``'s r16 revision.
-The revised top has not been rebuilt on ``spectral``'s r16 revision views,
-so toprev-t2 and toprev-ir3 judge it with the r15 views.
+toprev-t2 and toprev-ir3 judge the revised top built on ``spectral``'s
+r15 revision views. Rebuilt on the r16 views, it meets hold and misses
+setup by 8.7 ps on 7 ``objin_tdata`` pin registers (toprev-t3), which the
+clock tree stage clocks up to 91 ps ahead of the mean: the lead that the
+base outline needs for hold is too much for setup here.
