@@ -177,5 +177,5 @@ revised top. DRC on the revised top and on ``spectral``'s r16 revision.
 toprev-t2 and toprev-ir3 judge the revised top built on ``spectral``'s
 r15 revision views. Rebuilt on the r16 views, it meets hold and misses
 setup by 8.7 ps on 7 ``objin_tdata`` pin registers (toprev-t3), which the
-clock tree stage clocks up to 91 ps ahead of the mean: the lead that the
+clock tree stage clocks up to 110 ps ahead of the mean: the lead that the
 base outline needs for hold is too much for setup here.
