@@ -140,6 +140,7 @@ top-t3          top base    slack passes: setup +17.8 ps, hold +3.5 ps
 toprev-ir2/3    top rev.    drop, before and after the spread
 toprev-t2       top rev.    slack: -2.9 ps setup, -2.0 ps hold
 toprev-t3       top rev.    slack on spectral's r16 views: -8.7 ps setup, hold met
+toprev-ir4      top rev.    drop on spectral's r16 views: 1.67% VDD, 1.51% VSS
 ==============  ==========  ===================================================
 
 Flat timing
