@@ -134,6 +134,8 @@ run             level       result
 ==============  ==========  ===================================================
 tile-base9      obj_tile    SIGNOFF PASS obj_tile-base: 27 passed (recorded)
                 base        setup +6.3 ps, hold +9.5 ps
+spectral-base8  spectral    SIGNOFF PASS spectral-base: 27 passed (recorded)
+                base        setup +1.5 ps, hold +2.5 ps
 top-t1          top base    slack and clocks pass (layout before the router fix)
 top-t2          top base    slack fails with the buffer spread (not kept)
 top-t3          top base    slack passes: setup +17.8 ps, hold +3.5 ps
@@ -159,6 +161,12 @@ mean ``clk`` arrival, partitions      854.7 to    478.2 to
 ====================================  ==========  ==========
 
 In r14 it missed setup by 8.0 ps into ``spectral``.
+
+An earlier whole run of ``spectral``'s base, spectral-base7, was killed by
+the kernel for want of memory after 48 minutes (its process held 18 GB
+while a CI run and other sign-off runs shared the machine), and was
+repeated as spectral-base8. The base top's whole run top-base4 was started
+once both partitions had passed.
 
 Mutants
 =======

@@ -13,33 +13,33 @@ partitions and one `spectral` partition, with 92 SRAM macros.
 
 ## Targets and results
 
-Figures come from run r15 (commits 4c2f1ba to the commit that adds
-`runs/r15_amplitude_slice_and_port_clocks.rst`) unless the last column
-names another. The partitions' base layouts and the revised tile are those
-of r14, rebuilt unchanged in r15. A figure from the flow is the flow's own
-extraction at the slow corner alone; a sign-off figure is from the
-`signoff` command's run named there.
+Figures come from run r16 (commits e49a509 to the commit that adds
+`runs/r16_unload_gate_and_rtl_freeze.rst`) unless the last column names
+another. The partitions' base layouts and the revised tile are those of
+r14, rebuilt unchanged in r15 and r16. A figure from the flow is the flow's
+own extraction at the slow corner alone; a sign-off figure is from the
+`signoff` command's run named there. The RTL is frozen at commit e49a509.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.3 ps (tile-base8), revision +7.0 ps (tile-rev3); `spectral` base +1.5 ps (spectral-base6), revision -4.5 ps on 26 endpoints (timing run specrev-t1); top base -22.6 ps on 85 endpoints behind `objout_tready` (top-base2), revision met in sign-off's timing (toprev-1); flat across the hierarchy -8.0 ps into `spectral` (r14 layouts) | r15 |
-| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps (tile-base8); `spectral` +2.5 ps (spectral-base6), revision +9.6 ps (specrev-t1); top base met at every corner (top-base2), revision met (toprev-1) | r15 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.3 ps (tile-base9), revision +7.0 ps (tile-rev3, before the freeze); `spectral` base +1.5 ps (spectral-base8), revision +4.8 ps (timing run specrev-h3); top base +17.8 ps (top-t3), revision -8.7 ps on 7 `objin_tdata` inputs (toprev-t3); flat across the hierarchy +9.3 ps (`make flat-timing`, base layouts) | r16 |
+| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps (tile-base9); `spectral` +2.5 ps (spectral-base8), revision +2.1 ps (specrev-h3); top base +3.5 ps (top-t3), revision +5.9 ps (toprev-t3); flat +9.7 ps at the fast corner | r16 |
 | throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain` |
-| utilization, base outline | 60% a partition | routed: `obj_tile` 55.2% (macro-limited), `spectral` 59.3% | r14 |
-| utilization, revised outline | <= 66% | routed: `obj_tile` 61.2%; `spectral` 66.04% (over by 0.04 points) | r14, r15 |
+| utilization, base outline | 60% a partition | routed: `obj_tile` 55.2% (macro-limited), `spectral` 59.3% | r16 |
+| utilization, revised outline | <= 66% | routed: `obj_tile` 61.2%; `spectral` 65.55% | r16 |
 | channels between partitions | <= 12 um | 12 um | floorplan check |
-| SLVT share | <= 35% of cells | routed: `obj_tile` 32.8%, `spectral` 31.0%, top 27.0% (base), 22.5% (revision) | r14, r15 |
+| SLVT share | <= 35% of cells | routed: `obj_tile` 32.8% (base), 33.0% (revision); `spectral` 31.0%, 32.9%; top 27.5%, 29.3% | r16 |
 | scan chains | <= 2,500 flops | tile 1,505; shift simulation passes on every chain of the routed tile, `spectral` and top (33 chains) | r12, CI |
-| clock insertion | balanced at the registers | top's flops at 1,077 ps mean (slow, placement estimate), its 214 stream input registers 17 to 102 ps ahead on purpose; skew at a partition's registers 19.6 ps (tile), 28.4 ps (`spectral`) | r14, r15 |
-| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` 0.71%; `spectral` 0.89%; top 1.86% on VDD, 1.32% on VSS (top-base3) | r14, r15 |
+| clock insertion | balanced at the registers | top's mean arrival 814.0 ps (flow) and 847.5 ps (sign-off's reference register) at the slow corner, its 215 stream input registers 45 to 117 ps ahead on purpose; skew at a partition's registers 19.6 ps (tile), 28.4 ps (`spectral`) | r14, r16 |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` 0.71%; `spectral` 0.89%; top base 1.86% on VDD, 1.32% on VSS (top-base3, r15 layout); top revision 1.67% on VDD, 1.51% on VSS (toprev-ir4) | r14 to r16 |
 | coverage | 90% of lines and branches | `obj_tile` 96.5% / 100%, `spectral` 99.8% / 98.4%, top passes (top-base3) | r12, r15 |
-| size | about 310,000 cells, 92 SRAMs | 237,650 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 38,283); 92 SRAMs | r11, r15 |
-| sign-off | SIGNOFF PASS at every level, both outlines | `obj_tile` both outlines and `spectral` base PASS; see below | r15 |
+| size | about 310,000 cells, 92 SRAMs | 237,499 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 38,132); 92 SRAMs | r11, r16 |
+| sign-off | SIGNOFF PASS at every level, both outlines | `obj_tile` base (tile-base9) and `spectral` base (spectral-base8) PASS on the frozen RTL; the tops open, see below | r16 |
 
 ## What is closed and what is open
 
-The design is **not signed off**. The figures here are from run r15 unless
+The design is **not signed off**. The figures here are from run r16 unless
 named otherwise.
 
 Closed:
@@ -48,54 +48,49 @@ Closed:
   LANES = 4, the Murphi models, the testbench and its coverage, the flow
   from synthesis to GDS, the scan shift simulation, the four-state reset
   check, the revision pin check and the flat timing script.
-- `obj_tile`, base outline: `SIGNOFF PASS obj_tile-base: 28 passed` (tile-
-  base8).
-- `obj_tile`, revised outline: `SIGNOFF PASS obj_tile-revision: 27 passed`
-  (tile-rev3).
-- `spectral`, base outline: `SIGNOFF PASS spectral-base: 28 passed` (spectral-
-  base6).
-- The top's drop from the planned bumps (review finding B3): 1.86% on VDD and
-  1.32% on VSS against its 2%, with the tiles' and `spectral`'s power (top-
-  base3).
-- The amplitude stream's setup and hold at the top. A register slice in the
-  hub now takes the stream before `spectral` (an RTL change), and the top's
-  load, position and amplitude pin registers are clocked 17 to 102 ps ahead
-  of the mean on purpose, so that their inputs hold without delay cells. All
-  of those inputs meet in top-base2, and the top's hold meets at every
-  corner.
-- A clean clone with an empty HOME passes `.ci/run` (commit 3f0eb85, exit 0,
-  flow 1,574 s) and rebuilds the top's base DEF and the tile's GDS byte for
-  byte.
+- RTL freeze at commit e49a509 (r16). The unload stage's data registers now
+  take a gated clock, so `objout_tready` drives one enable pin. That closed
+  the top's 85 setup misses behind the ready (-22.6 ps in r15, +17.8 ps in
+  top-t3).
+- `obj_tile`, base outline: `SIGNOFF PASS obj_tile-base: 27 passed` on the
+  frozen RTL (tile-base9, recorded in `runs/signoff.csv`).
+- `spectral`, base outline: `SIGNOFF PASS spectral-base: 27 passed` on the
+  frozen RTL (spectral-base8, recorded).
+- The top, base outline, in sign-off's timing run top-t3: setup +17.8 ps,
+  hold +3.5 ps at every corner. The clock slew miss of r15 went with the new
+  tree (top-t1).
+- The revised top's drop: 1.67% on VDD and 1.51% on VSS (toprev-ir4, on
+  `spectral`'s r16 revision), after its clock buffers were kept out of
+  each other's rows (2.04% before, toprev-ir2).
+- A clean clone with an empty HOME passes `.ci/run` (commit 7eb00d8, exit 0,
+  flow 2,895 s) and rebuilds the top's and `spectral`'s base DEFs and the
+  tile's GDS byte for byte. The later commits change `spectral`'s revision
+  (its floorplan and placement density) and documents.
 
 Open (every miss is in `signoff/pending` with its figure):
 
-- The top, base outline: the whole run top-base3 (with `--record`) ends
-  `SIGNOFF FAIL epie_engine-base: 26 passed; failed: levels; open: slack,
-  clocks`. DRC, LVS, the drop and every other check pass. Setup misses
-  by 22.6 ps on 85 endpoints behind `objout_tready`: the ready drives the
-  unload stage's enable of about 130 registers through three gates and a
-  buffer tree, their hold needs delay cells, and setup then misses. A clock
-  gate on the unload stage's data registers would leave the ready one enable
-  pin to drive; that RTL change is not made. One clock leaf is 1.8 ps over
-  the 60 ps slew limit at the typical corner.
-- The revised outline: the top passes sign-off's timing, clocks, LVS,
-  equivalence and gate-level runs without DRC (toprev-1). Its drop, with
-  this outline's own four rows of bumps, is 2.11% on VDD and 2.07% on VSS
-  against 2% (toprev-ir1). Its `levels` check fails: the partitions'
-  passes predate the RTL change of r15, which sign-off holds them to, so
-  `obj_tile` (both outlines) and `spectral` (base) each need a new whole
-  run, as will the base top's. `spectral`'s revision has had no whole run
-  since spectral-rev1; its r15 layout reads -4.5 ps (specrev-t1) and stands
-  at 66.04% utilization against 66%.
+- The top, base outline: both partitions pass on the frozen RTL, and the
+  top passes sign-off's timing (top-t3), but no whole sign-off run of the
+  r16 top had ended at this commit. The whole run top-base4 was started on
+  it.
+- The revised outline: the tile's pass (tile-rev3) predates the freeze, and
+  `spectral`'s revision has never passed a whole run. Its r16 layout passes
+  sign-off's slack, placement, clocks and routing (specrev-h3) at 65.55%
+  utilization; its DRC was not finished. The revised top, rebuilt on those
+  views, meets hold and misses setup by 8.7 ps on 7 `objin_tdata` pin
+  registers, which its tree clocks up to 110 ps ahead of the mean
+  (toprev-t3). It has had no DRC.
 - The placement stage gives every port buffer the first region on VDD, because
   it walks the buffer's supply pin (r15). The one-line fix changes every
   level's placement, and with it the partitions' signed-off layouts, so it
   is not made; `spectral`'s revision makes its input buffers at the
   floorplan instead.
 - The flow's extraction of the top gives its long clock nets up to 17% less
-  capacitance than sign-off's (r14).
-- RTL freeze is not declared: the clock gate on the unload stage above is an
-  RTL change that sign-off's timing of the top calls for.
+  capacitance than sign-off's (r14), so the flow's port clock arrivals are
+  about 30 ps early (doc/integration.rst).
+- Three of the mutants check's four survivors cannot be caught by any bench
+  run (tb/README.rst). One of them, a probe store offset, fails `workload`
+  in the four-state simulator but not in the mutant runs' simulator.
 
 ## Building and testing
 
