@@ -166,7 +166,10 @@ An earlier whole run of ``spectral``'s base, spectral-base7, was killed by
 the kernel for want of memory after 48 minutes (its process held 18 GB
 while a CI run and other sign-off runs shared the machine), and was
 repeated as spectral-base8. The base top's whole run top-base4 was started
-once both partitions had passed.
+once both partitions had passed. When this record was written, 26 of its
+checks had ended and all of them passed, including slack, clocks, LVS,
+equivalence, gate-level runs, mutants and the drop; DRC, ``levels`` and the
+record had not ended, so no verdict is claimed here.
 
 Mutants
 =======

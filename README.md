@@ -71,8 +71,10 @@ Open (every miss is in `signoff/pending` with its figure):
 
 - The top, base outline: both partitions pass on the frozen RTL, and the
   top passes sign-off's timing (top-t3), but no whole sign-off run of the
-  r16 top had ended at this commit. The whole run top-base4 was started on
-  it.
+  r16 top had ended at this commit. In the whole run top-base4 on it, all
+  26 checks that had ended passed (slack, clocks, LVS, equivalence,
+  gate-level runs, mutants, the drop among them); DRC, `levels` and the
+  record were still running, so the top is not signed off.
 - The revised outline: the tile's pass (tile-rev3) predates the freeze, and
   `spectral`'s revision has never passed a whole run. Its r16 layout passes
   sign-off's slack, placement, clocks and routing (specrev-h3) at 65.55%
