@@ -186,6 +186,10 @@ Not run
 
 Whole runs of the revised tile, of ``spectral``'s revision and of the
 revised top. DRC on the revised top and on ``spectral``'s r16 revision.
+
+The revised top
+===============
+
 toprev-t2 and toprev-ir3 judge the revised top built on ``spectral``'s
 r15 revision views. Rebuilt on the r16 views, it meets hold and misses
 setup by 8.7 ps on 7 ``objin_tdata`` pin registers (toprev-t3), which the
