@@ -70,6 +70,17 @@ PLACE_DENSITY_spectral_revision ?= 0.62
 SINGLE_CORNER_REPAIR_obj_tile := 1
 SINGLE_CORNER_REPAIR_spectral := 1
 SINGLE_CORNER_REPAIR_epie_engine := 0
+# The revised top repairs there, in its own way. Its two-corner stages
+# padded 56 of the 128 objin_tdata inputs with delay cells (10 in the
+# base), and sign-off's timing then missed setup on 7 of them by up to
+# 8.7 ps (run toprev-t3). The slow corner's stage takes no delay cells
+# off there (PORT_DELAY_WINDOW 0): with 20 ps it took 85 and the fast
+# corner's stage padded the ends again, sizing down an input's buffer,
+# and setup missed by 35 ps. The fast corner takes off those that it does
+# not need, keeping 5 ps (HOLD_RECOVERY_MARGIN, flow/holds.tcl).
+SINGLE_CORNER_REPAIR_epie_engine_revision := 1
+PORT_DELAY_WINDOW_epie_engine_revision := 0
+HOLD_RECOVERY_MARGIN_epie_engine_revision := 5
 # Setup margin of that repair, in ps. Sign-off picks its port reference
 # register by its own parasitics, and in spectral its clock came 6.5 ps
 # later than that of the flow's choice, so an exit-wave input that the
@@ -77,6 +88,14 @@ SINGLE_CORNER_REPAIR_epie_engine := 0
 PORT_SETUP_MARGIN_obj_tile := 5
 PORT_SETUP_MARGIN_spectral := 10
 PORT_SETUP_MARGIN_epie_engine := 5
+# Sign-off read the revised top's objin_tdata inputs 18 to 22 ps worse
+# than the flow (-8.7 against +9.1 ps, -7.4 against +14.2 ps): its port
+# reference register is clocked 8.2 to 8.6 ps later, and its extraction
+# puts about 15% more load on the 100 to 160 um wires from the pins to
+# the registers, whose slow slews then cost setup time too. The revised
+# top repairs its ports to 30 ps, with a pass of sizing up alone.
+PORT_SETUP_MARGIN_epie_engine_revision := 30
+PORT_SIZEUP_PASS_epie_engine_revision := 1
 # Lead (ps) of the registers behind these inputs over the mean flop, on
 # clock branches of their own (flow/cts.tcl)
 PORT_REGISTER_LEAD_epie_engine := 80
@@ -103,8 +122,11 @@ export SCAN_CHAINS := $(SCAN_CHAINS_$(LEVEL))
 export PLACE_DENSITY := $(or $(PLACE_DENSITY_$(LEVEL)_$(OUTLINE)),$(PLACE_DENSITY_$(LEVEL)))
 export ROUTING_LAYERS := $(ROUTING_LAYERS_$(LEVEL))
 export CORRIDOR_LAYERS := $(CORRIDOR_LAYERS_$(LEVEL))
-export SINGLE_CORNER_REPAIR := $(SINGLE_CORNER_REPAIR_$(LEVEL))
-export PORT_SETUP_MARGIN := $(PORT_SETUP_MARGIN_$(LEVEL))
+export SINGLE_CORNER_REPAIR := $(or $(SINGLE_CORNER_REPAIR_$(LEVEL)_$(OUTLINE)),$(SINGLE_CORNER_REPAIR_$(LEVEL)))
+export PORT_SETUP_MARGIN := $(or $(PORT_SETUP_MARGIN_$(LEVEL)_$(OUTLINE)),$(PORT_SETUP_MARGIN_$(LEVEL)))
+export PORT_DELAY_WINDOW := $(PORT_DELAY_WINDOW_$(LEVEL)_$(OUTLINE))
+export PORT_SIZEUP_PASS := $(PORT_SIZEUP_PASS_$(LEVEL)_$(OUTLINE))
+export HOLD_RECOVERY_MARGIN := $(HOLD_RECOVERY_MARGIN_$(LEVEL)_$(OUTLINE))
 export PORT_REGISTER_LEAD := $(PORT_REGISTER_LEAD_$(LEVEL))
 export PORT_REGISTER_INPUTS := $(PORT_REGISTER_INPUTS_$(LEVEL))
 export CLOCK_BUFFER_SPREAD := $(CLOCK_BUFFER_SPREAD_$(LEVEL)_$(OUTLINE))

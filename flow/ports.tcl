@@ -55,16 +55,18 @@ if {$::env(SINGLE_CORNER_REPAIR) && ($setup < $margin || $hold < 0 || [llength $
       -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name input_port
   }
 
-  # Delay cells on input paths within 12 ps of missing setup come out, or
-  # become a plain buffer where one stands alone at its port. Sign-off
-  # counts the port budgets from a register about 10 ps later than this
-  # extraction does (384.0 against 374.4 ps in spectral), so its inputs
-  # read that much worse: cfg_cmd_pass[0] met by 2.6 ps here and missed by
-  # 4.0 ps there, with a 54 ps delay cell on its path. Hold is repaired
-  # below and in the next stage, where it needs them.
+  # Delay cells on input paths within PORT_DELAY_WINDOW (12 ps unless a
+  # level sets it) of missing setup come out, or become a plain buffer
+  # where one stands alone at its port. Sign-off counts the port budgets
+  # from a register about 10 ps later than this extraction does (384.0
+  # against 374.4 ps in spectral), so its inputs read that much worse:
+  # cfg_cmd_pass[0] met by 2.6 ps here and missed by 4.0 ps there, with a
+  # 54 ps delay cell on its path. Hold is repaired below and in the next
+  # stage, where it needs them.
+  set window [expr {$::env(PORT_DELAY_WINDOW) ne "" ? $::env(PORT_DELAY_WINDOW) : 12}]
   set delay_cells {}
   set port_cells {}
-  foreach path [find_timing_paths -path_delay max -slack_max 12 -group_path_count 10000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $window -group_path_count 10000 -endpoint_path_count 1] {
     if {![get_property [get_property $path startpoint] is_port]} continue
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -80,7 +82,7 @@ if {$::env(SINGLE_CORNER_REPAIR) && ($setup < $margin || $hold < 0 || [llength $
   }
   set delay_cells [lsort -unique $delay_cells]
   set port_cells [lsort -unique $port_cells]
-  puts "ports: [llength $delay_cells] delay cells taken off and [llength $port_cells] made buffers on input paths within 12 ps"
+  puts "ports: [llength $delay_cells] delay cells taken off and [llength $port_cells] made buffers on input paths within $window ps"
   if {[llength $delay_cells] > 0} {
     remove_buffers {*}$delay_cells
   }
@@ -93,6 +95,15 @@ if {$::env(SINGLE_CORNER_REPAIR) && ($setup < $margin || $hold < 0 || [llength $
   # where a buffer takes about 20. Neither repair here takes them.
   set_dont_use [get_lib_cells */HB*]
   repair_timing -setup -setup_margin $margin
+  # A level may follow with a pass that only sizes cells up
+  # (PORT_SIZEUP_PASS). The flow's extraction reads long wires about 15%
+  # lighter than sign-off's: at the revised top the repair above left
+  # objin_tdata[67]'s last buffer a BUFx2 on a 15 fF wire, +14.2 ps here
+  # and -7.4 ps in sign-off (run toprev-t4), weighing the change as not
+  # worth its area; sized up alone it became a BUFx3, at +36.9 ps.
+  if {$::env(PORT_SIZEUP_PASS) ne ""} {
+    repair_timing -setup -setup_margin $margin -sequence sizeup
+  }
 
   # Hold at this corner too: with the delay cells gone, an exit-wave input
   # missed hold by 0.8 ps at the slow corner in sign-off, where the tree's

@@ -33,11 +33,11 @@ $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/droute.odb $(SDC_FILE) $(COMMON_INPUTS) fl
 # come from the slow corner, the hold figures from the holds stage.
 $(STAGE_DIR)/ports.inputs $(STAGE_DIR)/ports.odb: export STAGE_CORNERS = slow
 $(STAGE_DIR)/ports.inputs: $(STAGE_DIR)/eco.odb $(SDC_FILE) $(COMMON_INPUTS) flow/ports.tcl FORCE
-	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR PORT_SETUP_MARGIN)
+	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR PORT_SETUP_MARGIN PORT_DELAY_WINDOW PORT_SIZEUP_PASS)
 
 $(STAGE_DIR)/holds.inputs $(STAGE_DIR)/holds.odb: export STAGE_CORNERS = fast
 $(STAGE_DIR)/holds.inputs: $(STAGE_DIR)/ports.odb $(SDC_FILE) $(COMMON_INPUTS) flow/holds.tcl FORCE
-	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR)
+	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR HOLD_RECOVERY_MARGIN)
 
 $(STAGE_DIR)/final.inputs $(STAGE_DIR)/final.odb: export STAGE_CORNERS = slow
 $(STAGE_DIR)/final.inputs: $(STAGE_DIR)/holds.odb $(SDC_FILE) $(COMMON_INPUTS) flow/final.tcl FORCE
