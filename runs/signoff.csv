@@ -2,20 +2,20 @@ name,figure,value
 epie_engine-base,bench_cycles_per_position,4096
 epie_engine-base,bench_lanes,4
 epie_engine-base,bench_release_cycles,13
-epie_engine-base,cell_area_um2,7715.24
+epie_engine-base,cell_area_um2,7971.4
 epie_engine-base,core_area_um2,355476
 epie_engine-base,die_area_um2,355507
 epie_engine-base,excepted_endpoints,720
 epie_engine-base,exceptions,11
-epie_engine-base,hold_slack_ns,0.004365
+epie_engine-base,hold_slack_ns,0.00346
 epie_engine-base,max_delays_ns,44.4257
 epie_engine-base,period_ns,0.7407
 epie_engine-base,position_lane_cycles,16384
-epie_engine-base,power_mw,763.896
-epie_engine-base,setup_slack_ns,-0.022631
-epie_engine-base,synth_cells,38283
-epie_engine-base,timed_endpoints,45852
-epie_engine-base,wire_length_um,883194
+epie_engine-base,power_mw,764.994
+epie_engine-base,setup_slack_ns,0.017801
+epie_engine-base,synth_cells,38132
+epie_engine-base,timed_endpoints,45854
+epie_engine-base,wire_length_um,905209
 obj_tile-base,bench_cycles_per_position,4096
 obj_tile-base,bench_lanes,4
 obj_tile-base,bench_release_cycles,13
