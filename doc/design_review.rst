@@ -52,11 +52,13 @@ B2    serious   The top tree balanced at partition pins, not    Balance at the r
                 corridor.                                       each partition port.                            every partition's registers and the top's within
                                                                                                                 31 ps slow and 27 ps fast
 B3    serious   A 100 um bump array gives about 7% drop.        Bumps 50 um apart, each feeding 16 um of its    Sign-off drop check at the top with those sources     covered
-                                                                M9 strap.                                       and every partition's power (run top-base1): 1.72%
-                                                                                                                on VDD, 1.53% on VSS, against 2%
+                                                                M9 strap.                                       and every partition's power: 1.74% on VDD, 1.45%
+                                                                                                                on VSS (top-base5, SIGNOFF PASS); revised top
+                                                                                                                1.67% on VDD, 1.51% on VSS (toprev-ir4); 2% allowed
 B4    moderate  The synchronized reset crosses 1,180 um in one  Synchronizer in the hub, registered again, and  Reset port paths in sign-off timing at every level:   covered
-                cycle.                                          a registered reset port in each partition.      tile-base8, spectral-base6; top-base1 (``rst_n``
-                                                                                                                +214.6 ps, ``reg_rst_n`` +749.0 ps)
+                cycle.                                          a registered reset port in each partition.      tile-base9, spectral-base8, top-base5 (worst from
+                                                                                                                ``rst_n`` +166.8 ps, from ``reg_rst_n`` +268.4 ps,
+                                                                                                                slow corner)
 B5    moderate  The probe write-back works at one delay only.   The write-back lags its read by exactly 16      Probe-store assertion that no macro is read and       covered
                                                                 cycles and the hub-tile-hub loop is padded.     written in one cycle; ``workload`` throughput
 ====  ========  ==============================================  ==============================================  ====================================================  ========
