@@ -53,6 +53,7 @@ r16     epie_engine  -         synthesis  -         -          -          -     
 r16     epie_engine  base      final      0         0          0          0         0      7,971        51,527
 r16     epie_engine  revision  final      0         0          0          0         0      8,346        52,612
 r16     spectral     revision  final      -2.6      -2.6       0          0         0      15,754       116,734
+r17     epie_engine  revision  final      0         0          0          0         0      8,149        53,228
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the
@@ -82,4 +83,5 @@ r13   ``r13_repeatable_layouts.rst``               layouts rebuild exactly; port
 r14   ``r14_port_references_and_top_grid.rst``     port references after extraction; spectral base and the revised tile pass; the top's drop closes
 r15   ``r15_amplitude_slice_and_port_clocks.rst``  amplitude slice in the hub; the top's stream pin registers ahead of the mean; spectral's revision buffers at its pins
 r16   ``r16_unload_gate_and_rtl_freeze.rst``       unload clock gate; RTL freeze at e49a509; the revised top's clock buffers apart; spectral's revision under 66%
+r17   ``r17_top_signoff_and_revised_ports.rst``    the base top signed off; the revised top's ports repaired one corner at a time
 ====  ===========================================  ============================================================
