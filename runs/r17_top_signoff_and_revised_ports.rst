@@ -128,3 +128,39 @@ CI
 A clean clone of ebc0656 with an empty HOME ran ``.ci/run`` beside the
 sign-off runs: exit 0, flow 2,977 s, 0 failed. Its base final DEFs are
 byte for byte the signed-off ones above.
+
+The revised top's whole run
+===========================
+
+The whole run toprev-5 (``--record``, 8 jobs) on the r17 revised top, with
+both revised partitions passed, ended::
+
+    SIGNOFF FAIL epie_engine-revision (not signed off): 27 passed; failed: clocks, levels
+
+    PASS  slack        setup +0.46 ps, hold +1.1 ps
+    PASS  ir           1.80% on VDD, 1.55% on VSS
+    PASS  drc          3 of 3 items passed, 5208 s
+            note: the deck ran on 665 of the die's 3322 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed
+    FAIL  clocks       fail slew/func/TT: 82.436 ps (at most 60), g_tile[2].dn_probe_q[43]$_DFF_P_/CLK; 108 of 10699 pins over
+    FAIL  levels       fail obj_tile: no run of its own has judged this GDS
+
+Its figures are in ``runs/signoff.csv``.
+
+- ``levels``: the check looks for the partition's own passing run under the
+  build folder, and tile-rev4's folder had been removed to make room before
+  this run started. ``spectral``'s (specrev-4) was kept and passed. A
+  partition's whole-run folder has to stay while a top that uses it is
+  judged.
+- Clock slew: 108 pins on three leaf nets of the tile hub registers in the
+  south corridor (``clknet_leaf_107_clk``, ``_108_``, ``_122_``) reach 82 ps
+  at TT. The leaf buffers' own outputs have 36 to 58 ps at the slow corner
+  and their sinks 90 ps: each buffer stands at one end of its 42 to 45
+  loads, 27 to 44 um from their middle, so the far sinks sit behind 80 to
+  100 um of leaf wire. The flow had the same slews at its ECO stage, so the
+  r16 layout had them too; no earlier run of the revised top judged its
+  clocks. The base has leaves as far off (39.7 um at most) that stay under
+  60 ps. A clock tree stage step that moves such a buffer to the middle of
+  its loads was written and not run, and is not in this record.
+
+The revised outline is therefore not signed off.

@@ -22,8 +22,8 @@ there. The RTL is frozen at commit e49a509.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.3 ps (tile-base9), revision +7.0 ps (tile-rev4); `spectral` base +1.5 ps (spectral-base8), revision +4.8 ps (timing run specrev-h3); top base +17.8 ps (top-base5), revision +0.5 ps (timing run toprev-t6); flat across the hierarchy +9.3 ps (`make flat-timing`, base layouts) | r16, r17 |
-| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps (tile-base9, tile-rev4); `spectral` +2.5 ps (spectral-base8), revision +2.1 ps (specrev-h3); top base +3.5 ps (top-base5), revision +1.1 ps (toprev-t6); flat +9.7 ps at the fast corner | r16, r17 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.3 ps (tile-base9), revision +7.0 ps (tile-rev4); `spectral` base +1.5 ps (spectral-base8), revision +4.8 ps (specrev-4); top base +17.8 ps (top-base5), revision +0.5 ps (toprev-5); flat across the hierarchy +9.3 ps (`make flat-timing`, base layouts) | r16, r17 |
+| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps (tile-base9, tile-rev4); `spectral` +2.5 ps (spectral-base8), revision +2.1 ps (specrev-4); top base +3.5 ps (top-base5), revision +1.1 ps (toprev-5); flat +9.7 ps at the fast corner | r16, r17 |
 | throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain` |
 | utilization, base outline | 60% a partition | routed: `obj_tile` 55.2% (macro-limited), `spectral` 59.3% | r16 |
@@ -32,15 +32,15 @@ there. The RTL is frozen at commit e49a509.
 | SLVT share | <= 35% of cells | routed: `obj_tile` 32.8% (base), 33.0% (revision); `spectral` 31.0%, 32.9%; top 27.5%, 29.2% | r16, r17 |
 | scan chains | <= 2,500 flops | tile 1,505; shift simulation passes on every chain of the routed tile, `spectral` and top (33 chains) | r12, CI |
 | clock insertion | balanced at the registers | top's mean arrival 814.0 ps (flow) and 847.5 ps (sign-off's reference register) at the slow corner, its 215 stream input registers 45 to 117 ps ahead on purpose; skew at a partition's registers 19.6 ps (tile), 28.4 ps (`spectral`) | r14, r16 |
-| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` 0.71%; `spectral` 0.89%; top base 1.74% on VDD, 1.45% on VSS (top-base5); top revision 1.67% on VDD, 1.51% on VSS (toprev-ir4, r16 layout) | r14 to r17 |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` 0.71%; `spectral` 0.89%; top base 1.74% on VDD, 1.45% on VSS (top-base5); top revision 1.80% on VDD, 1.55% on VSS (toprev-5) | r14 to r17 |
 | coverage | 90% of lines and branches | `obj_tile` 96.5% / 100%, `spectral` 99.8% / 98.4%, top passes (top-base5) | r12, r17 |
 | size | about 310,000 cells, 92 SRAMs | 237,499 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 38,132); 92 SRAMs | r11, r16 |
-| sign-off | SIGNOFF PASS at every level, both outlines | base outline: `obj_tile` (tile-base9), `spectral` (spectral-base8) and the top (top-base5) PASS on the frozen RTL; revised outline: `obj_tile` PASS (tile-rev4), `spectral` and the top open, see below | r16, r17 |
+| sign-off | SIGNOFF PASS at every level, both outlines | base outline: `obj_tile` (tile-base9), `spectral` (spectral-base8) and the top (top-base5) PASS on the frozen RTL; revised outline: `obj_tile` (tile-rev4) and `spectral` (specrev-4) PASS, the top FAIL on clock slew and `levels` (toprev-5), see below | r16, r17 |
 
 ## What is closed and what is open
 
 The base outline is **signed off** at every level; the revised outline's
-top is not yet. The figures here are from runs r16 and r17 unless named
+partitions pass and its top does not. The figures here are from runs r16 and r17 unless named
 otherwise.
 
 Closed:
@@ -65,15 +65,19 @@ Closed:
   hold +1.1 ps, where r16's layout missed setup by 8.7 ps.
 - A clean clone of ebc0656 with an empty HOME passes `.ci/run` (exit 0,
   flow 2,977 s) and rebuilds the three base DEFs byte for byte. The later
-  commits change documents, a picture and `runs/signoff.csv`.
+  commits change documents, a picture, the pending list and
+  `runs/signoff.csv`.
 
 Open:
 
-- The revised top's whole sign-off run, toprev-5, had not ended at this
-  commit, so the revised outline is not signed off. Its timing margins in
-  toprev-t6 are thin (+0.46 ps setup behind `objout_tready`, +1.1 ps hold
-  at FF on an amplitude input), and its drop was last measured on the r16
-  layout (toprev-ir4).
+- The revised top: its whole run toprev-5 ended `SIGNOFF FAIL` with 27
+  checks passed (DRC, LVS, drop 1.80% on VDD and 1.55% on VSS, slack
+  +0.46 ps setup and +1.1 ps hold among them). Clock slew is 82.4 ps at TT
+  against 60 on 108 pins of three corridor leaf nets whose buffers stand
+  at one end of their loads; and `levels` failed because the tile's
+  passing run folder (tile-rev4) had been removed before the top's run.
+  Both are in `signoff/pending`, so the revised outline is not signed off.
+  Its timing margins are thin.
 - The flow reads input ports better than sign-off: it picks a port
   reference register clocked about 8 ps earlier, and its extraction puts
   about 15% less load on long wires (r14, r17). Margins in the ports stage
