@@ -14,16 +14,18 @@ byte for byte from r16's commits (final DEF f7efb02d, MD5), ended::
 
     SIGNOFF PASS epie_engine-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-    PASS  slack        setup +17.8 ps, hold +3.5 ps
+    PASS  slack        42 of 42 items passed, 619 s
+    PASS  clocks       16 of 16 items passed, 1516 s
+    PASS  lvs          7 of 7 items passed, 2041 s
     PASS  ir           2 of 2 items passed, 2168 s
     PASS  drc          3 of 3 items passed, 5381 s
             note: the deck ran on 725 of the die's 3624 windows; --seed draws others
-    PASS  lvs          7 of 7 items passed, 2041 s
     PASS  levels       2 of 2 items passed, 0 s
 
-It took 1 h 30 min, DRC 90 min of it alongside the other checks. The recorded figures are in
-``runs/signoff.csv``. With tile-base9 and spectral-base8, every level of the
-base outline passes on the frozen RTL.
+Its figures: setup +17.8 ps, hold +3.5 ps, drop 1.74% on VDD and 1.45% on
+VSS. It took 1 h 30 min, DRC 90 min of it alongside the other checks. The
+recorded figures are in ``runs/signoff.csv``. With tile-base9 and
+spectral-base8, every level of the base outline passes on the frozen RTL.
 
 The revised top's ports
 =======================
@@ -137,15 +139,19 @@ both revised partitions passed, ended::
 
     SIGNOFF FAIL epie_engine-revision (not signed off): 27 passed; failed: clocks, levels
 
-    PASS  slack        setup +0.46 ps, hold +1.1 ps
-    PASS  ir           1.80% on VDD, 1.55% on VSS
+    PASS  slack        42 of 42 items passed, 675 s
+    FAIL  clocks       14 of 16 items passed, 1893 s
+            fail slew/func/TT: 82.436 ps (at most 60), g_tile[2].dn_probe_q[43]$_DFF_P_/CLK; 108 of 10699 pins over
+            fail slew/shift/TT: 82.436 ps (at most 60), g_tile[2].dn_probe_q[43]$_DFF_P_/CLK; 108 of 10699 pins over
+    PASS  ir           2 of 2 items passed, 1978 s
+    PASS  lvs          7 of 7 items passed, 2034 s
     PASS  drc          3 of 3 items passed, 5208 s
             note: the deck ran on 665 of the die's 3322 windows; --seed draws others
-    PASS  lvs          7 of 7 items passed
-    FAIL  clocks       fail slew/func/TT: 82.436 ps (at most 60), g_tile[2].dn_probe_q[43]$_DFF_P_/CLK; 108 of 10699 pins over
-    FAIL  levels       fail obj_tile: no run of its own has judged this GDS
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail obj_tile: no run of its own has judged this GDS; see 'signoff help levels'
 
-Its figures are in ``runs/signoff.csv``.
+Its figures: setup +0.46 ps, hold +1.1 ps, drop 1.80% on VDD and 1.55% on
+VSS; they are in ``runs/signoff.csv``.
 
 - ``levels``: the check looks for the partition's own passing run under the
   build folder, and tile-rev4's folder had been removed to make room before

@@ -40,8 +40,8 @@ there. The RTL is frozen at commit e49a509.
 ## What is closed and what is open
 
 The base outline is **signed off** at every level; the revised outline's
-partitions pass and its top does not. The figures here are from runs r16 and r17 unless named
-otherwise.
+partitions pass and its top does not. The figures here are from runs r16
+and r17 unless named otherwise.
 
 Closed:
 
