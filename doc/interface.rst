@@ -77,8 +77,9 @@ every cycle.
 
 The amplitude stream passes a one-beat register slice in the hub. Its
 ready is high while the slice is empty or the amplitude store takes the
-beat that the slice holds, so the stream keeps its full rate, and one beat
-more waits in the hub when the store stops.
+beat that the slice holds, so the stream keeps its full rate. When the store
+stops, two beats more wait, one in the hub's slice and one at the spectral
+partition's port.
 
 Object and probe load and unload
 --------------------------------
@@ -93,13 +94,14 @@ A load starts when ``CTRL.LOAD`` is set, ``CTRL.RUN`` is set and no
 position is in flight. It takes exactly the transfer's number of beats and
 then sets ``STATUS.LOAD_DONE``; ``objin_tready`` stays low after that until
 ``CTRL.LOAD`` is cleared. Clearing ``CTRL.LOAD`` during a load stops it;
-words already taken are written.
+words already taken are written. With ``CTRL.RUN`` set, ``objin_tready`` is
+high only while a load runs.
 
 An unload starts in the same way from ``CTRL.UNLOAD`` and sends the
 transfer's beats in order with ``objout_tlast`` on the last, then sets
 ``STATUS.UNLOAD_DONE``. If both are set, the unload runs first. While
 either bit is set, no position is accepted. The target is read when a
-transfer starts.
+transfer starts. A transfer runs once each time its ``CTRL`` bit is set.
 
 Register port
 =============
@@ -115,7 +117,8 @@ level is synchronized back as ``reg_ack``.
 Registers
 =========
 
-Addresses not listed read as 0 and ignore writes. Counters wrap at 2^32.
+Addresses not listed read as 0 and ignore writes. Bits not listed read as 0
+and ignore writes. Counters wrap at 2^32.
 All registers are cleared by ``rst_n``.
 
 =======  =====================  ====  =========================================================
@@ -146,10 +149,12 @@ Resets
 the hub. It clears the scheduler, every pipeline, every stream interface,
 the amplitude store's frames and all registers. Every ready output is low
 from the fifth ``clk`` edge after ``rst_n`` falls, while the core is in
-reset and for at most 8 cycles of ``clk`` after ``rst_n`` rises. The
-partitions leave reset one cycle after the hub, because their reset passes
-through their own pin register as well. Positions in flight are dropped.
-The object and probe keep the contents of their last completed writes.
+reset and for at most 8 cycles of ``clk`` after ``rst_n`` rises.
+``objout_tvalid`` is low from the fifth ``clk`` edge after ``rst_n`` falls,
+and outside an unload. The partitions leave reset one cycle after the hub,
+because their reset passes through their own pin register as well.
+Positions in flight are dropped. The object and probe keep the contents of
+their last completed writes.
 
 After ``rst_n``, ``CTRL.RUN`` is 0, and the three input streams are drained:
 ``amp_ready``, ``pos_ready`` and ``objin_tready`` are high and every beat is
@@ -158,32 +163,43 @@ discarded. The host stops its sources at a frame boundary and then sets
 the first position pairs with the first amplitude frame, and a load starts
 at beat 0.
 
-``reg_rst_n`` clears only the register port: the request level, its
-synchronizer, the done level and its synchronizer, and the read data. A core
-register is never changed by it. ``rst_n`` does not touch the register port,
-so an open request is performed once after a core reset ends, and a finished
-one is not repeated. An access performed before or during a core reset
+``reg_rst_n`` is asserted asynchronously, and ``reg_ack`` is low from the
+first ``reg_clk`` edge after it falls. It clears only the register port: the
+request level, its synchronizer, the done level and its synchronizer, and
+the read data. A core register is never changed by it. ``rst_n`` does not touch the register port,
+so an open request is performed once, before or after a core reset, and a
+finished one is not repeated. An access performed before or during a core reset
 finds its register cleared by that reset.
 
 Requests that meet
 ==================
 
-=====================================================  ===========================================================
-case                                                   outcome
-=====================================================  ===========================================================
-host sets ``FACTORS_VALID`` while it is set            no effect
-host writes ``ALPHA_NEXT`` or ``BETA_NEXT`` in the      the position takes the value before the write
-cycle a sweep-start position takes the factors
-sweep-start position with ``FACTORS_VALID`` clear      the position waits; later positions wait behind it
-counter read in the cycle it counts                    the read returns the value before the count
-``CTRL.LOAD`` or ``UNLOAD`` set with positions in       the transfer waits until every accepted position is
-flight                                                 written; no new position is accepted meanwhile
-``CTRL.RUN`` cleared with positions in flight          positions in flight finish; the streams are drained
-``rst_n`` during a load, unload or position            the transfer or position is abandoned; written words stay
-``rst_n`` with a register request open                 the request is performed once after the reset
-``reg_rst_n`` with a request open                      the request is abandoned; if the core had performed it, the
-                                                       write stays
-=====================================================  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - host sets ``FACTORS_VALID`` while it is set
+     - no effect
+   * - host writes ``ALPHA_NEXT`` or ``BETA_NEXT`` in the cycle a sweep-start position takes the factors
+     - the position takes the value before the write
+   * - sweep-start position with ``FACTORS_VALID`` clear
+     - the position waits, and later positions wait behind it
+   * - counter read in the cycle it counts
+     - the read returns the value before the count
+   * - ``CTRL.LOAD`` or ``UNLOAD`` set with positions in flight
+     - the transfer waits until every accepted position is written, and no new position is accepted meanwhile
+   * - ``CTRL.RUN`` cleared with positions in flight
+     - positions in flight finish, and the streams are drained. A part amplitude frame is discarded. Complete frames stay and pair with the next positions.
+   * - ``CTRL.RUN`` cleared during a transfer
+     - it stops as when its ``CTRL`` bit is cleared, and the load stream is drained
+   * - ``rst_n`` during a load, unload or position
+     - the transfer or position is abandoned. Beats taken in the last eight ``clk`` cycles before ``rst_n`` falls, or after it, may be lost, and every earlier beat is written.
+   * - ``rst_n`` with a register request open
+     - the request is performed once, before the reset (which then clears its register) or after it
+   * - ``reg_rst_n`` with a request open
+     - the request is abandoned. If the core had performed it, the write stays.
 
 Port timing
 ===========

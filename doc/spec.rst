@@ -311,7 +311,7 @@ The host writes the next sweep's factors into ``ALPHA_NEXT`` and
 sweep-start flag waits at the scheduler until ``FACTORS_VALID`` is set, then
 takes both factors as its set and clears ``FACTORS_VALID``. Every other
 position takes the set of the position before it. Until the first sweep
-start, the set is zero, so positions change nothing.
+start after ``rst_n``, the set is zero, so positions change nothing.
 
 Amplitude frames
 ----------------
