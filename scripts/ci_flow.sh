@@ -49,6 +49,7 @@ stage_slack() {
   [[ -n $setup && -n $hold ]] || { echo "no slack in $summary"; return 1; }
   note="setup $setup ps, hold $hold ps, $(summary_value "$summary" utilization_pct)%"
   note+=", SLVT $(summary_value "$summary" share_slvt_pct)%"
+  scripts/slvt_share.sh "$summary" || { note+=" (over 35%)"; status=1; }
   if ! awk -v wns="$setup" 'BEGIN { exit !(wns >= 0) }'; then
     if pending "$level" "$outline" "$stage" setup; then note+=" (setup pending)"; else status=1; fi
   fi
@@ -163,9 +164,22 @@ chain() {
   step "equiv-final-$id" equivalence equiv-final $make_options
 }
 
+# The SLVT check must pass a share of 35.0% and fail 35.1% and a missing one
+slvt_selftest() {
+  local dir=build/ci/slvt_selftest
+  mkdir -p $dir
+  printf 'share_slvt_pct 35.0\n' > $dir/limit.summary
+  printf 'share_slvt_pct 35.1\n' > $dir/over.summary
+  printf 'cells 1\n' > $dir/missing.summary
+  scripts/slvt_share.sh $dir/limit.summary &&
+  ! scripts/slvt_share.sh $dir/over.summary &&
+  ! scripts/slvt_share.sh $dir/missing.summary
+}
+
 # Synthesis of each level and its equivalence, one after the other
 rows=build/ci/synth.rows
 : > "$rows"
+step slvt-selftest slvt_selftest
 for level in obj_tile spectral epie_engine; do
   step "synth-$level" synthesis $level &&
   step "equiv-synth-$level" equivalence equiv-synth LEVEL=$level

@@ -23,6 +23,10 @@ for outline in $outlines; do
       failed=1
       continue
     fi
+    if ! share=$(scripts/slvt_share.sh build/$level/$outline/final.summary); then
+      summary+=("$level-$outline: $share")
+      failed=1
+    fi
     verdict=$(signoff run signoff/$level.toml -D outline=$outline -j "$cores" --out "$out" | tail -1)
     summary+=("$level-$outline: $verdict")
     [[ $verdict == "SIGNOFF PASS"* ]] || failed=1
