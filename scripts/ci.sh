@@ -20,8 +20,7 @@ function_checks() {
   local failed=0
   local level
   for level in epie_engine obj_tile spectral; do
-    local checks=lock,design,bench
-    [[ $level == epie_engine ]] && checks+=,mutants
+    local checks=lock,design,bench,coverage,mutants
     local log=build/ci/function-$level.log
     local start=$SECONDS
     signoff_only $level $checks > "$log" 2>&1
