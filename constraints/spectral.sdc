@@ -30,15 +30,21 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Hub and amplitude interfaces and scan data: 75% of the period lies
-# outside the pin, and data changes no earlier than 5% after the clock
+# Hub and amplitude interfaces: 75% of the period lies outside the pin,
+# and data changes no earlier than 5% after the clock
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set port_inputs [get_ports {ew_* cfg_* amp_valid amp_last amp_data* rst_n scan_in*}]
+set port_inputs [get_ports {ew_* cfg_* amp_valid amp_last amp_data* rst_n}]
 set_input_delay {*}$outside -max [expr {0.75 * $period}] $port_inputs
 set_input_delay {*}$outside -min [expr {0.05 * $period}] $port_inputs
 set_output_delay {*}$outside -max [expr {0.75 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Scan data. The top wires scan_in from its own pins, whose data may change
+# at the mean clock arrival in shift, so no hold margin is taken here.
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$outside -max [expr {0.75 * $period}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 
 # Test controls: 30% outside, the rest for their trees
 set test_inputs [get_ports {scan_en test_mode}]

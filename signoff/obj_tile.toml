@@ -20,10 +20,16 @@ sdc = ["constraints/obj_tile.sdc"]
 
 # Hub interface, reset and scan data: 75% of the period outside the pin
 [[timing.port]]
-name = ["dn_*", "up_*", "rst_n", "scan_in*", "scan_out*"]
+name = ["dn_*", "up_*", "rst_n", "scan_out*"]
 modes = ["func", "shift"]
 input_pct = [5.0, 75.0]
 output_pct = [0.0, 75.0]
+
+# Scan data: no hold margin outside the pin, as the top gives none in shift
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 75.0]
 
 # Test controls: 30% outside, the rest for their buffer trees
 [[timing.port]]

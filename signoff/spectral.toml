@@ -21,10 +21,16 @@ sdc = ["constraints/spectral.sdc"]
 # Hub and amplitude interfaces, reset and scan data: 75% of the period
 # outside the pin
 [[timing.port]]
-name = ["ew_*", "cfg_*", "df_*", "amp_*", "rst_n", "scan_in*", "scan_out*"]
+name = ["ew_*", "cfg_*", "df_*", "amp_*", "rst_n", "scan_out*"]
 modes = ["func", "shift"]
 input_pct = [5.0, 75.0]
 output_pct = [0.0, 75.0]
+
+# Scan data: no hold margin outside the pin, as the top gives none in shift
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 75.0]
 
 # Test controls: 30% outside, the rest for their buffer trees
 [[timing.port]]
