@@ -28,7 +28,6 @@ epie_engine-revision,hold_slack_ns,0.001107
 epie_engine-revision,max_delays_ns,44.4257
 epie_engine-revision,period_ns,0.7407
 epie_engine-revision,position_lane_cycles,16384
-epie_engine-revision,power_mw,282.056
 epie_engine-revision,setup_slack_ns,0.00046
 epie_engine-revision,synth_cells,38132
 epie_engine-revision,timed_endpoints,45854

@@ -32,7 +32,7 @@ there. The RTL is frozen at commit e49a509.
 | SLVT share | <= 35% of cells | routed: `obj_tile` 32.8% (base), 33.0% (revision); `spectral` 31.0%, 32.9%; top 27.5%, 29.2% | r16, r17 |
 | scan chains | <= 2,500 flops | tile 1,505; shift simulation passes on every chain of the routed tile, `spectral` and top (33 chains) | r12, CI |
 | clock insertion | balanced at the registers | top's mean arrival 814.0 ps (flow) and 847.5 ps (sign-off's reference register) at the slow corner, its 215 stream input registers 45 to 117 ps ahead on purpose; skew at a partition's registers 19.6 ps (tile), 28.4 ps (`spectral`) | r14, r16 |
-| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` 0.71%; `spectral` 0.89%; top base 1.74% on VDD, 1.45% on VSS (top-base5); top revision 1.80% on VDD, 1.55% on VSS (toprev-5) | r14 to r17 |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` 0.71%; `spectral` 0.89%; top base 1.74% on VDD, 1.45% on VSS (top-base5); top revision unmeasured: toprev-5 read 1.80% / 1.55% without the tiles' power, about 37% of the block's current | r14 to r17 |
 | coverage | 90% of lines and branches | `obj_tile` 96.5% / 100%, `spectral` 99.8% / 98.4%, top passes (top-base5) | r12, r17 |
 | size | about 310,000 cells, 92 SRAMs | 237,499 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 38,132); 92 SRAMs | r11, r16 |
 | sign-off | SIGNOFF PASS at every level, both outlines | base outline: `obj_tile` (tile-base9), `spectral` (spectral-base8) and the top (top-base5) PASS on the frozen RTL; revised outline: `obj_tile` (tile-rev4) and `spectral` (specrev-4) PASS, the top FAIL on clock slew and `levels` (toprev-5), see below | r16, r17 |
@@ -71,8 +71,11 @@ Closed:
 Open:
 
 - The revised top: its whole run toprev-5 ended `SIGNOFF FAIL` with 27
-  checks passed (DRC, LVS, drop 1.80% on VDD and 1.55% on VSS, slack
-  +0.46 ps setup and +1.1 ps hold among them). Clock slew is 82.4 ps at TT
+  checks passed (DRC, LVS, slack +0.46 ps setup and +1.1 ps hold among
+  them). Its drop check passed at 1.80% on VDD and 1.55% on VSS, but
+  without the tiles' power: the power of a hardened block comes from its
+  own run, and the tile's had been removed, so the figure stands for about
+  37% of the block's current and the drop is unmeasured. Clock slew is 82.4 ps at TT
   against 60 on 108 pins of three corridor leaf nets whose buffers stand
   at one end of their loads; and `levels` failed because the tile's
   passing run folder (tile-rev4) had been removed before the top's run.
