@@ -1,7 +1,7 @@
 # Checks across outlines and levels, with their results in build/checks:
 #   make check-revision LEVEL=obj_tile STAGE=floorplan
 #   make check-revision-selftest
-#   make flat-timing OUTLINE=base CORNER=slow STAGE=final
+#   make flat-timing OUTLINE=base CORNER=slow STAGE=final MODE=func
 
 CHECK_DIR := build/checks
 LAYOUT_STAGES := final droute route cts place floorplan
@@ -54,15 +54,16 @@ FLAT_INSTANCES := u_tile0:obj_tile u_tile1:obj_tile u_tile2:obj_tile u_tile3:obj
 flat_spef = $(if $(filter final,$(FLAT_STAGE)),build/$(1)/$(OUTLINE),$(CHECK_DIR)/stand_in/$(1)/$(OUTLINE))/$(FLAT_STAGE).spef
 flat_views = $(foreach entry,$(FLAT_INSTANCES),$(firstword $(subst :, ,$(entry))) \
   build/$(lastword $(subst :, ,$(entry)))/$(OUTLINE)/$(FLAT_STAGE).v $(call flat_spef,$(lastword $(subst :, ,$(entry)))))
-FLAT_OUT = $(CHECK_DIR)/flat_timing/$(OUTLINE)_$(FLAT_STAGE)_$(CORNER)
+MODE ?= func
+FLAT_OUT = $(CHECK_DIR)/flat_timing/$(OUTLINE)_$(FLAT_STAGE)_$(CORNER)$(if $(filter-out func,$(MODE)),_$(MODE))
 
 .PHONY: flat-timing flat-timing-selftest
 
 flat-timing: THREADS = $(CHECK_THREADS)
 flat-timing:
 	@mkdir -p $(CHECK_DIR)/flat_timing
-	@echo "flat timing of epie_engine, $(OUTLINE) outline, $(FLAT_STAGE), $(CORNER) corner"
-	@FLAT_CORNER=$(CORNER) FLAT_TOP=epie_engine FLAT_SDC=constraints/epie_engine.sdc FLAT_OUT=$(FLAT_OUT) \
+	@echo "flat timing of epie_engine, $(OUTLINE) outline, $(FLAT_STAGE), $(CORNER) corner, $(MODE) mode"
+	@SIGNOFF_MODE=$(MODE) FLAT_CORNER=$(CORNER) FLAT_TOP=epie_engine FLAT_SDC=constraints/epie_engine.sdc FLAT_OUT=$(FLAT_OUT) \
 	  FLAT_NETLIST=build/epie_engine/$(OUTLINE)/$(FLAT_STAGE).v FLAT_SPEF=$(call flat_spef,epie_engine) \
 	  FLAT_PARTITIONS="$(flat_views)" \
 	  $(PNR_RUN) flow/flat_timing.tcl > $(FLAT_OUT).log 2>&1 || { tail -20 $(FLAT_OUT).log; exit 1; }

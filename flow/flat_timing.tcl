@@ -123,6 +123,7 @@ puts $summary "check $check"
 puts $summary "top $top"
 set names [lmap {instance netlist spef} $partitions { set instance }]
 puts $summary "partitions [expr {[llength $names] ? $names : "none"}]"
+puts $summary "mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]"
 puts $summary "exempt_drivers $exempt"
 puts $summary [format "%s_wns_ps %.1f" $check [sta::worst_slack -$delay]]
 puts $summary [format "%s_tns_ps %.1f" $check [sta::total_negative_slack -$delay]]
@@ -140,6 +141,19 @@ foreach {instance netlist spef} $partitions {
     exit 1
   }
   puts $summary [format "%s_crossing_wns_ps_%s %.1f" $check $instance [get_property [lindex $paths 0] slack]]
+}
+
+# Scan inputs. The partitions' own runs take scan data to change at the
+# mean clock arrival, and only here is that path timed to its first flop.
+set scan_inputs [get_ports -quiet scan_in*]
+if {[llength $scan_inputs] > 0} {
+  set paths [find_timing_paths -from $scan_inputs -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] > 0} {
+    puts $summary [format "%s_scan_in_wns_ps %.1f" $check [get_property [lindex $paths 0] slack]]
+  } else {
+    puts $summary "${check}_scan_in_wns_ps none"
+  }
+  report_checks -path_delay $delay -from $scan_inputs -group_path_count 5 -format end >> $report
 }
 if {[llength $boundary] > 0} {
   report_checks -path_delay $delay -through $boundary -group_path_count 10 -format end >> $report

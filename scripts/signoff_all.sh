@@ -12,6 +12,17 @@ outlines=${OUTLINES:-base revision}
 failed=0
 summary=()
 
+# Hold of the scan inputs into the partitions' first flops, from the flat
+# timing of the top in shift at the fast corner. No partition's own run
+# times that path across the boundary.
+scan_in_hold() {
+  local file=build/checks/flat_timing/${1}_final_fast_shift.summary
+  local slack
+  slack=$(awk '$1 == "hold_scan_in_wns_ps" { print $2 }' "$file" 2>/dev/null)
+  echo "scan_in hold ${slack:-not timed} ps in shift, flat at the fast corner"
+  awk -v slack="$slack" 'BEGIN { exit !(slack ~ /^-?[0-9]+(\.[0-9]+)?$/ && slack + 0 >= 0) }'
+}
+
 for outline in $outlines; do
   for level in obj_tile spectral epie_engine; do
     out=build/signoff/$level-$outline
@@ -26,6 +37,13 @@ for outline in $outlines; do
     if ! share=$(scripts/slvt_share.sh build/$level/$outline/final.summary); then
       summary+=("$level-$outline: $share")
       failed=1
+    fi
+    if [[ $level == epie_engine ]]; then
+      make flat-timing OUTLINE=$outline CORNER=fast MODE=shift > /dev/null
+      if ! scan=$(scan_in_hold $outline); then
+        summary+=("$level-$outline: $scan")
+        failed=1
+      fi
     fi
     verdict=$(signoff run signoff/$level.toml -D outline=$outline -j "$cores" --out "$out" | tail -1)
     summary+=("$level-$outline: $verdict")
