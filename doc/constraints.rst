@@ -89,3 +89,11 @@ gives the argument that makes each one true.
        state, and ``scan_out`` is not captured by the chip in functional
        operation (interface specification, ports). The same paths are timed
        for setup in ``shift``.
+
+       The ``scan_in`` half rests on a structural check of each gate-level
+       netlist, which ``make scan-shift LEVEL=.. OUTLINE=..`` runs before it
+       simulates the chains. The check fails unless every SE pin is driven
+       from ``scan_en`` through buffers and an even number of inverters and
+       ``scan_in`` reaches nothing but SI pins through buffers and
+       inverters. At the top a partition's ``scan_en`` and ``scan_in`` pins
+       count as such pins.

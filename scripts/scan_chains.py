@@ -650,6 +650,188 @@ class LevelTrace:
         return ("~" if falling else "") + root[0]
 
 
+# ----------------------------------------------------------------------------
+# Scan enable and scan data
+
+SHOWN_ERRORS = 10
+
+
+def loads_by_net(netlist):
+    """Every input pin, and every output port bit, on each net."""
+    module = netlist.module
+    loads = {}
+    for index, (_, _, conns) in enumerate(module.insts):
+        cell = netlist.cell(index)
+        for pin, bits in conns.items():
+            if cell is not None and cell.pins.get(pin) == "output":
+                continue
+            for offset, bit in enumerate(bits):
+                loads.setdefault(netlist.find(bit), []).append((index, pin, offset))
+    for port, direction in module.ports.items():
+        if direction != "input":
+            for bit in module.bits(port):
+                loads.setdefault(netlist.find(bit), []).append((None, port, bit))
+    return loads
+
+
+def buffered_source(netlist, bit):
+    """The input port bit behind a net through buffers and inverters, with
+    the inverters on the way, or None and what stopped the walk."""
+    inverters = 0
+    seen = set()
+    while True:
+        if bit is None:
+            return None, inverters, "an open pin"
+        bit = netlist.find(bit)
+        if bit.startswith("1'b"):
+            return None, inverters, f"a tie to {bit}"
+        if bit in seen:
+            return None, inverters, f"a loop at {bit}"
+        seen.add(bit)
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            return None, inverters, f"undriven net {bit}"
+        if driver[0] == "port":
+            return driver[2], inverters, None
+        _, index, pin, _ = driver
+        cell = netlist.cell(index)
+        if cell.kind not in ("buf", "inv"):
+            return None, inverters, f"{cell.name} {netlist.module.insts[index][1]}.{pin}"
+        inverters += cell.kind == "inv"
+        bit = netlist.input_bit(index, cell.inputs()[0])
+
+
+def buffered_loads(netlist, loads, bit):
+    """Pins and output ports that a net reaches through buffers and
+    inverters, with the number of those cells."""
+    ends = []
+    cells = {"buf": 0, "inv": 0}
+    stack = [netlist.find(bit)]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for index, pin, offset in loads.get(net, []):
+            cell = netlist.cell(index) if index is not None else None
+            if cell is None or cell.kind not in ("buf", "inv"):
+                ends.append((index, pin, offset))
+                continue
+            cells[cell.kind] += 1
+            for output in cell.outputs():
+                stack.extend(netlist.find(b) for b in netlist.module.insts[index][2].get(output, []))
+    return ends, cells
+
+
+def load_name(netlist, end):
+    index, pin, offset = end
+    if index is None:
+        return f"output port {offset}"
+    cell_name, inst_name, conns = netlist.module.insts[index]
+    bit = f"[{offset}]" if len(conns.get(pin, [])) > 1 else ""
+    return f"{inst_name}.{pin}{bit} ({cell_name})"
+
+
+def scan_pin(netlist, end, flop_pin, block_pin):
+    """Whether a load is a scan flop's flop_pin or a partition's block_pin."""
+    index, pin, _ = end
+    cell = netlist.cell(index) if index is not None else None
+    if cell is None:
+        return False
+    return (cell.kind == "scanflop" and pin == flop_pin) or (cell.kind == "block" and pin == block_pin)
+
+
+def shown(errors):
+    if len(errors) <= SHOWN_ERRORS:
+        return errors
+    return errors[:SHOWN_ERRORS] + [f"and {len(errors) - SHOWN_ERRORS} more like these"]
+
+
+def check_scan_controls(trace):
+    """scan_en at 0 must hold SE at 0 on every scan flop, and scan_in must
+    reach nothing but SI pins. The func false paths from scan_in rest on
+    both. A partition's scan_en and scan_in pins count as such loads, and
+    its inside is checked on its own netlist."""
+    netlist = trace.netlist
+    module = trace.module
+    loads = loads_by_net(netlist)
+    errors = []
+    lines = []
+
+    # SE pins, each traced back to scan_en
+    enable_bits = set(module.bits("scan_en")) if module.ports.get("scan_en") == "input" else set()
+    if not enable_bits:
+        errors.append(f"{module.name} has no scan_en input")
+    enable_errors = []
+    flops = partitions = held = 0
+    for index, (_, inst_name, conns) in enumerate(module.insts):
+        cell = netlist.cell(index)
+        if cell is None:
+            continue
+        if cell.kind == "scanflop":
+            pins = [("SE", 0)]
+            flops += 1
+        elif cell.kind == "block" and "scan_en" in cell.pins:
+            pins = [("scan_en", offset) for offset in range(max(1, len(conns.get("scan_en", []))))]
+            partitions += len(pins)
+        else:
+            continue
+        for pin, offset in pins:
+            source, inverters, stop = buffered_source(netlist, netlist.input_bit(index, pin, offset))
+            if source is None:
+                enable_errors.append(f"{inst_name}.{pin} is driven by {stop}, not from scan_en")
+            elif source not in enable_bits:
+                enable_errors.append(f"{inst_name}.{pin} is driven from {source}, not from scan_en")
+            elif inverters % 2:
+                enable_errors.append(f"{inst_name}.{pin} is scan_en inverted, through {inverters} inverters")
+            else:
+                held += 1
+    if flops + partitions == 0:
+        errors.append("no SE pin of a scan flop or partition found")
+    errors.extend(f"scan_en: {e}" for e in shown(enable_errors))
+
+    # What else scan_en drives, reported only
+    others = 0
+    tree = {"buf": 0, "inv": 0}
+    for bit in sorted(enable_bits):
+        ends, cells = buffered_loads(netlist, loads, bit)
+        for kind in tree:
+            tree[kind] += cells[kind]
+        others += sum(not scan_pin(netlist, end, "SE", "scan_en") for end in ends)
+    lines.append(f"scan_en SE pins {flops}, partition scan_en pins {partitions}, held at 0 {held}, "
+                 f"other loads {others}, buffers {tree['buf']}, inverters {tree['inv']}")
+
+    # scan_in fan-out
+    data_bits = module.bits("scan_in") if module.ports.get("scan_in") == "input" else []
+    if not data_bits:
+        errors.append(f"{module.name} has no scan_in input")
+    data_errors = []
+    total_si = total_pins = total_others = 0
+    for bit in reversed(data_bits):
+        ends, cells = buffered_loads(netlist, loads, bit)
+        si_pins = pins = 0
+        for end in ends:
+            if not scan_pin(netlist, end, "SI", "scan_in"):
+                data_errors.append(f"{bit} reaches {load_name(netlist, end)}")
+            elif netlist.cell(end[0]).kind == "block":
+                pins += 1
+            else:
+                si_pins += 1
+        if si_pins + pins == 0:
+            data_errors.append(f"{bit} reaches no SI pin")
+        total_si += si_pins
+        total_pins += pins
+        total_others += len(ends) - si_pins - pins
+        lines.append(f"{bit} SI pins {si_pins}, partition scan_in pins {pins}, "
+                     f"other loads {len(ends) - si_pins - pins}, buffers {cells['buf']}, inverters {cells['inv']}")
+    errors.extend(f"scan_in: {e}" for e in shown(data_errors))
+    lines.append(f"scan_in loads {total_si + total_pins + total_others} on {len(data_bits)} ports: "
+                 f"SI pins {total_si}, partition scan_in pins {total_pins}, other loads {total_others}")
+    lines.append("scan controls " + ("PASS" if not errors else "FAIL"))
+    return lines, errors
+
+
 def parse_expected(text):
     """SCAN_CHAINS text of flow.mk, e.g. 'clk {25 26} reg_clk {32}'."""
     expected = {}
@@ -873,6 +1055,13 @@ def command_prepare(args):
     if missing:
         trace.errors.append("cells with no model in the kit or tb/models: " + ", ".join(missing))
 
+    # scan_en and scan_in of the level and of each partition
+    control_lines, control_errors = check_scan_controls(trace)
+    for name, sub in blocks.items():
+        inside_lines, inside_errors = check_scan_controls(sub)
+        control_lines.extend(f"partition {name} {line}" for line in inside_lines)
+        control_errors.extend(f"in {name}: {error}" for error in inside_errors)
+
     # Report
     lines = [f"level {args.level}", f"netlist {args.netlist}"]
     for name, path in block_paths.items():
@@ -886,12 +1075,14 @@ def command_prepare(args):
             lines.append(f"    through {segment['instance']} chain {segment['chain']} ({segment['length']} flops)")
     lines.append(f"scan flops on chains {sum(c['length'] for c in trace.chains.values())}")
     lines.append(f"wrappers for LVT/SLVT cells {len(made)}")
+    lines.extend(control_lines)
     for error in trace.errors:
         lines.append(f"error {error}")
     for name, sub in blocks.items():
         for error in sub.errors:
             lines.append(f"error in {name}: {error}")
     errors = trace.errors + [e for sub in blocks.values() for e in sub.errors]
+    lines.extend(f"control error {error}" for error in control_errors)
     lines.append("trace " + ("PASS" if not errors else "FAIL"))
     with open(os.path.join(args.out, "trace.txt"), "w", encoding="utf-8") as handle:
         handle.write("\n".join(report + lines) + "\n")
@@ -902,11 +1093,15 @@ def command_prepare(args):
         "netlist": args.netlist,
         "blocks": block_paths,
         "errors": errors,
+        "controls": control_lines,
+        "control_errors": control_errors,
         "chains": {i: {k: v for k, v in c.items() if k not in ("own_flops",)} for i, c in trace.chains.items()},
     }
     with open(os.path.join(args.out, "trace.json"), "w", encoding="utf-8") as handle:
         json.dump(record, handle, indent=1)
 
+    # The bench is written even when the scan controls fail, so that the
+    # simulation still shows what the damage does to the shift
     if errors:
         return 1
 
@@ -936,7 +1131,7 @@ def command_prepare(args):
     with open(os.path.join(args.out, "files.f"), "w", encoding="utf-8") as handle:
         handle.write("\n".join(files) + "\n")
     print(f"bench: {cycles} shift cycles, clocks {' '.join(clocks)}")
-    return 0
+    return 1 if control_errors else 0
 
 
 def command_summary(args):
@@ -949,8 +1144,10 @@ def command_summary(args):
     results = {int(m.group(1)): m for m in re.finditer(
         r"SCAN chain (\d+) length \d+ \S+ clock \S+ checked (\d+) mismatches (\d+)", log)}
     cycles = re.search(r"SCAN cycles (\d+) period_ns (\S+)", log)
-    passed = (not record["errors"] and args.sim_rc == 0 and "SCAN PASS" in log
-              and len(results) == len(record["chains"]))
+    controls = record.get("controls")
+    control_errors = record.get("control_errors", ["scan controls not checked"] if not controls else [])
+    passed = (not record["errors"] and not control_errors and args.prepare_rc == 0 and args.sim_rc == 0
+              and "SCAN PASS" in log and len(results) == len(record["chains"]))
     lines = [f"scan shift {record['level']}", f"netlist {record['netlist']}"]
     for name, path in record["blocks"].items():
         lines.append(f"partition {name} {path} (its netlist simulated in place)")
@@ -962,6 +1159,10 @@ def command_summary(args):
                      f"clock {chain['clock']:6s} {shown}")
     if record["errors"]:
         lines.extend(f"trace error {e}" for e in record["errors"])
+    lines.extend(controls or [])
+    lines.extend(f"control error {e}" for e in control_errors)
+    if args.prepare_rc:
+        lines.append(f"trace and bench step exit {args.prepare_rc}")
     if cycles:
         lines.append(f"shift cycles {cycles.group(1)} at {cycles.group(2)} ns")
     if args.seconds is not None:
@@ -983,43 +1184,69 @@ def command_mutate(args):
     with open(args.trace, encoding="utf-8") as handle:
         chain = json.load(handle)["chains"][str(args.chain)]["flops"]
 
-    # Scan flop instances by name, with their SI and SE connections
+    # Scan flop instances by name, as (offset, text)
     sites = {}
     for match in re.finditer(r"SDF[HL]x\d_ASAP7_75t_\w+\s+(\\\S+ |\S+)\s*\([^;]*\);", text):
-        body = match.group()
-        name = match.group(1).strip().lstrip("\\")
-        sites[name] = (match.start(), body, re.search(r"\.SI\(([^()]+)\)", body),
-                       re.search(r"\.SE\(([^()]+)\)", body))
+        sites[match.group(1).strip().lstrip("\\")] = (match.start(), match.group())
 
+    # The net that scan_in of the chain drives, after its input buffer if it has one
+    port = f"scan_in[{args.chain}]"
+    first_buffer = re.search(r"(?:BUF|HB)\w*\s+\S+\s*\(\s*\.A\(" + re.escape(port)
+                             + r"\)\s*,\s*\.Y\(([^()]+)\)", text)
+    scan_net = first_buffer.group(1) if first_buffer else port
+
+    victim = chain[len(chain) // 2]
+    inserts = []
     if args.kind == "swap":
         # Two flops of one chain take each other's SI, so the flops between
         # them close into a loop that no port reaches
         first, second = chain[len(chain) // 3], chain[2 * len(chain) // 3]
         a, b = sites[first], sites[second]
-        edits = [(a, b[2].group(1), "SI"), (b, a[2].group(1), "SI")]
+        edits = [(a, "SI", pin_net(b[1], "SI")), (b, "SI", pin_net(a[1], "SI"))]
         note = f"SI of {first} and {second} (chain {args.chain}) swapped"
     elif args.kind == "break":
-        victim = chain[len(chain) // 2]
         logic = re.search(r"\n\s*(?:NAND2|NOR2|AOI21|OAI21)\w*\s+\S+\s*\([^;]*\.Y\(([^()]+)\)", text)
-        edits = [(sites[victim], logic.group(1), "SI")]
+        edits = [(sites[victim], "SI", logic.group(1))]
         note = f"SI of {victim} (chain {args.chain}) taken from logic net {logic.group(1)}"
-    else:
-        # The chain still traces, but the flop captures D in shift, which
-        # only the simulation can see
-        victim = chain[len(chain) // 2]
-        edits = [(sites[victim], "1'b0", "SE")]
+    elif args.kind == "se":
+        # The chain still traces, but the flop captures D in shift
+        edits = [(sites[victim], "SE", "1'b0")]
         note = f"SE of {victim} (chain {args.chain}) tied to 0"
+    elif args.kind == "se-inverted":
+        declaration = re.search(r"^\s*input\s+scan_en\s*;\n", text, flags=re.M)
+        if declaration is None:
+            raise SystemExit(f"{args.netlist} declares no scan_en input on a line of its own")
+        site_end = sites[victim][0] + len(sites[victim][1])
+        inverter = "\n INVx1_ASAP7_75t_R scan_en_inverter (.A(scan_en),\n    .Y(scan_en_inverted));"
+        inserts = [(declaration.end(), " wire scan_en_inverted;\n", 0), (site_end, inverter, 0)]
+        edits = [(sites[victim], "SE", "scan_en_inverted")]
+        note = f"SE of {victim} (chain {args.chain}) taken from scan_en through one added inverter"
+    elif args.kind == "scan-in-d":
+        # Shift ignores D, so only the structural check can see this
+        edits = [(sites[victim], "D", scan_net)]
+        note = f"D of {victim} (chain {args.chain}) taken from {scan_net}, which {port} drives"
+    else:
+        gate = re.search(r"\n\s*(?:NAND2|NOR2)\w*\s+(\\\S+ |\S+)\s*\([^;]*\);", text)
+        if gate is None:
+            raise SystemExit(f"{args.netlist} has no NAND2 or NOR2 gate")
+        edits = [((gate.start(), gate.group()), "A", scan_net)]
+        note = f"input A of {gate.group(1).strip()} taken from {scan_net}, which {port} drives"
 
     # From the end of the file, so that earlier offsets hold
-    for site, net, pin in sorted(edits, key=lambda edit: -edit[0][0]):
-        start, body = site[0], site[1]
-        match = site[2] if pin == "SI" else site[3]
-        new_body = body[:match.start()] + f".{pin}({net})" + body[match.end():]
-        text = text[:start] + new_body + text[start + len(body):]
+    changes = list(inserts)
+    for (site_start, body), pin, net in edits:
+        match = re.search(rf"\.{pin}\(([^()]+)\)", body)
+        changes.append((site_start + match.start(), f".{pin}({net})", match.end() - match.start()))
+    for offset, new_text, length in sorted(changes, key=lambda change: -change[0]):
+        text = text[:offset] + new_text + text[offset + length:]
     with open(args.out, "w", encoding="utf-8") as handle:
         handle.write(text)
     print(f"mutant {args.out}: {note}")
     return 0
+
+
+def pin_net(body, pin):
+    return re.search(rf"\.{pin}\(([^()]+)\)", body).group(1)
 
 
 def main():
@@ -1048,6 +1275,7 @@ def main():
     summary.add_argument("--out", required=True)
     summary.add_argument("--sim-log")
     summary.add_argument("--sim-rc", type=int, default=1)
+    summary.add_argument("--prepare-rc", type=int, default=0)
     summary.add_argument("--seconds", type=int)
     summary.add_argument("--summary", required=True)
 
@@ -1055,7 +1283,8 @@ def main():
     mutate.add_argument("--netlist", required=True)
     mutate.add_argument("--trace", required=True, help="trace.json of the good netlist")
     mutate.add_argument("--out", required=True)
-    mutate.add_argument("--kind", required=True, choices=["swap", "break", "se"])
+    mutate.add_argument("--kind", required=True,
+                        choices=["swap", "break", "se", "se-inverted", "scan-in-d", "scan-in-gate"])
     mutate.add_argument("--chain", type=int, default=0)
 
     args = parser.parse_args()

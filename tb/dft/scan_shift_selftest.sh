@@ -41,17 +41,41 @@ bash tb/dft/scan_shift.sh scan_mini_top tb/dft/scan_mini_top.v "$work/mini_top" 
   --block "obj_tile=$tile" --chains 'clk {3} reg_clk {4}' > "$work/mini_top.log" 2>&1
 record partition-in-level PASS $?
 
-for kind in swap break se; do
+for kind in swap break se se-inverted scan-in-d scan-in-gate; do
   python3 scripts/scan_chains.py mutate --netlist "$tile" --trace "$work/good/trace.json" --kind $kind --chain 1 \
     --out "$work/mutant_$kind.v" > "$work/mutant_$kind.note"
   cat "$work/mutant_$kind.note"
   run mutant-$kind "$work/mutant_$kind.v"
+  status=$?
+  result=$work/mutant-$kind.summary
   case $kind in
-    swap) record mutant-si-swapped FAIL $? "on no chain" "$work/mutant-$kind.summary" ;;
-    break) record mutant-chain-broken FAIL $? "chain 1: broken" "$work/mutant-$kind.summary" ;;
-    se) record mutant-se-tied-off FAIL $? "chain  1 .* mismatches [1-9]" "$work/mutant-$kind.summary" ;;
+    swap) record mutant-si-swapped FAIL $status "on no chain" "$result" ;;
+    break) record mutant-chain-broken FAIL $status "chain 1: broken" "$result" ;;
+    se)
+      record mutant-se-tied-off FAIL $status "chain  1 .* mismatches [1-9]" "$result"
+      record mutant-se-tied-check FAIL $status "control error scan_en: .*[.]SE is driven by a tie" "$result"
+      ;;
+    se-inverted) record mutant-se-inverted FAIL $status "control error scan_en: .*[.]SE is scan_en inverted" "$result" ;;
+    scan-in-d) record mutant-scan-in-to-d FAIL $status "control error scan_in: scan_in\[1\] reaches .*[.]D " "$result" ;;
+    scan-in-gate) record mutant-scan-in-to-gate FAIL $status "control error scan_in: scan_in\[1\] reaches .*[.]A " "$result" ;;
   esac
 done
+
+# A level without scan flops, whose scan_in feeds scan_out through a buffer
+cat > "$work/feedthrough.v" <<'EOF'
+module scan_feedthrough (clk, scan_en, scan_in, scan_out);
+ input clk;
+ input scan_en;
+ input [0:0] scan_in;
+ output [0:0] scan_out;
+
+ BUFx2_ASAP7_75t_R feed (.A(scan_in[0]),
+    .Y(scan_out[0]));
+endmodule
+EOF
+bash tb/dft/scan_shift.sh scan_feedthrough "$work/feedthrough.v" "$work/feedthrough" "$work/feedthrough.summary" \
+  > "$work/feedthrough.log" 2>&1
+record no-scan-flops FAIL $? "control error no SE pin" "$work/feedthrough.summary"
 
 run skew-length "$tile" --skew 1:length
 record bench-length-off-by-1 FAIL $? "chain  1 .* mismatches [1-9]" "$work/skew-length.summary"
