@@ -28,6 +28,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set output [expr {[$bterm getIoType] eq "OUTPUT"}]
   foreach pin [$buffer getITerms] {
     if {$output != [$pin isInputSignal] || [$pin getNet] eq "NULL" || [$pin getNet] eq $net} continue
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND}} continue
     foreach neighbour [[$pin getNet] getITerms] {
       set group [[$neighbour getInst] getGroup]
       if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} { $group addInst $buffer }
