@@ -46,6 +46,48 @@ if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
 }
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
+# Leaf buffers of registers held in a region
+#
+# Tree buffers join no region, so legalization puts a leaf buffer of
+# registers that fill a region outside it. At the revised top three leaves
+# of the tiles' hub registers in the south corridor were driven from 27 to
+# 44 um past one end of their loads and reached 82 ps of clock slew at
+# sign-off, against 60. A level that sets CLOCK_LEAF_CENTRE (um) puts such
+# a buffer into its loads' region, at their centre if it stands further
+# away than that.
+if {$::env(CLOCK_LEAF_CENTRE) ne ""} {
+  set limit [expr {round($::env(CLOCK_LEAF_CENTRE) * 1000)}]
+  set moved 0
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver ""
+    set groups {}
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+        continue
+      }
+      dict set groups [[$pin getInst] getGroup] 1
+      lassign [object_centre [$pin getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$driver eq "" || [dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq "NULL"} continue
+    [lindex [dict keys $groups] 0] addInst $driver
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [object_centre $driver] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > $limit} {
+      $driver setLocation $centre_x $centre_y
+      $driver setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "cts: $moved leaf buffers moved to the middle of their registers' region"
+}
+
 # Inputs of the buffers of the ungated tree, traced from the clock port
 # through buffers
 proc root_tree_inputs {net} {

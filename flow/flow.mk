@@ -103,6 +103,9 @@ PORT_REGISTER_INPUTS_epie_engine := amp_* pos_* objin_* objout_tready
 # Clock buffers of the revised top kept apart (flow/cts.tcl). Its bumps
 # have four rows where the base has five, and its drop was over 2%.
 CLOCK_BUFFER_SPREAD_epie_engine_revision := 1
+# Leaf buffers of the hub registers held in the corridor stand among them
+# (flow/cts.tcl), where legalization had left three 27 to 44 um off
+CLOCK_LEAF_CENTRE_epie_engine_revision := 15
 # The top's nets at the tiles' pins, and its core reset, run along the
 # corridor. They keep to M4 and up, so that each long run takes M4 or M6.
 CORRIDOR_LAYERS_epie_engine := M4-M7
@@ -130,6 +133,7 @@ export HOLD_RECOVERY_MARGIN := $(HOLD_RECOVERY_MARGIN_$(LEVEL)_$(OUTLINE))
 export PORT_REGISTER_LEAD := $(PORT_REGISTER_LEAD_$(LEVEL))
 export PORT_REGISTER_INPUTS := $(PORT_REGISTER_INPUTS_$(LEVEL))
 export CLOCK_BUFFER_SPREAD := $(CLOCK_BUFFER_SPREAD_$(LEVEL)_$(OUTLINE))
+export CLOCK_LEAF_CENTRE := $(CLOCK_LEAF_CENTRE_$(LEVEL)_$(OUTLINE))
 DESIGN_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
 export DESIGN_REPAIR_HOOK PLACE_OPTIONS_HOOK
