@@ -46,11 +46,13 @@ set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$outside -max [expr {0.75 * $period}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 
-# In func scan_en is 0, so no flop takes its SI pin: scan_in keeps only its
-# hold there. Padded for hold, its setup at 75% of the period had cost the
-# tile 19 ps.
+# In func scan_en is 0, so no flop takes its SI pin, and scan_out reaches
+# only SI pins and the top's scan_out, which nothing captures: both keep
+# only their hold there. Padded for hold, scan_in's setup at 75% of the
+# period had cost the tile 19 ps.
 if {$mode eq "func"} {
   set_false_path -setup -from $scan_inputs
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # Test controls: 30% outside, the rest for their trees

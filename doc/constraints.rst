@@ -83,17 +83,20 @@ gives the argument that makes each one true.
      - Both are asserted at once and released through ``reset_sync``, whose
        output changes two edges after the pin. A path from the pin straight
        to a flop only has to settle before that release.
-   * - scan ports in ``func``: no setup check (hold is kept)
+   * - scan ports in ``func``, at every level: no setup check (hold is
+       kept)
      - With ``scan_en`` at 0 every scan flop takes its D input (the cell's
        function is ``SE ? SI : D``), so ``scan_in`` reaches no captured
        state, and ``scan_out`` is not captured by the chip in functional
        operation (interface specification, ports). The same paths are timed
        for setup in ``shift``.
 
-       The ``scan_in`` half rests on a structural check of each gate-level
-       netlist, which ``make scan-shift LEVEL=.. OUTLINE=..`` runs before it
+       Both halves rest on a structural check of each gate-level netlist,
+       which ``make scan-shift LEVEL=.. OUTLINE=..`` runs before it
        simulates the chains. The check fails unless every SE pin is driven
        from ``scan_en`` through buffers and an even number of inverters and
        ``scan_in`` reaches nothing but SI pins through buffers and
        inverters. At the top a partition's ``scan_en`` and ``scan_in`` pins
-       count as such pins.
+       count as such pins, and each partition's ``scan_out`` must reach
+       nothing but SI pins, partition ``scan_in`` pins and the top's
+       ``scan_out``, which is what makes a partition's own exception true.

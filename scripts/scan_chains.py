@@ -828,6 +828,31 @@ def check_scan_controls(trace):
     errors.extend(f"scan_in: {e}" for e in shown(data_errors))
     lines.append(f"scan_in loads {total_si + total_pins + total_others} on {len(data_bits)} ports: "
                  f"SI pins {total_si}, partition scan_in pins {total_pins}, other loads {total_others}")
+
+    # Partitions' scan_out fan-out. Their func false path to scan_out holds
+    # only while it reaches SI pins and the top's scan_out ports alone.
+    out_errors = []
+    out_pins = out_loads = 0
+    for index, (_, inst_name, conns) in enumerate(module.insts):
+        cell = netlist.cell(index)
+        if cell is None or cell.kind != "block" or "scan_out" not in cell.pins:
+            continue
+        for bit in conns.get("scan_out", []):
+            out_pins += 1
+            ends, _ = buffered_loads(netlist, loads, bit)
+            if not ends:
+                out_errors.append(f"{inst_name}.scan_out on net {bit} reaches nothing")
+            for end in ends:
+                out_loads += 1
+                if end[0] is None:
+                    if end[1] != "scan_out":
+                        out_errors.append(f"{inst_name}.scan_out on net {bit} reaches {load_name(netlist, end)}")
+                elif not scan_pin(netlist, end, "SI", "scan_in"):
+                    out_errors.append(f"{inst_name}.scan_out on net {bit} reaches {load_name(netlist, end)}")
+    errors.extend(f"scan_out: {e}" for e in shown(out_errors))
+    if out_pins:
+        lines.append(f"partition scan_out pins {out_pins}, loads {out_loads}, "
+                     f"other than SI, scan_in or scan_out {len(out_errors)}")
     lines.append("scan controls " + ("PASS" if not errors else "FAIL"))
     return lines, errors
 

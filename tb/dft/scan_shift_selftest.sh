@@ -41,6 +41,15 @@ bash tb/dft/scan_shift.sh scan_mini_top tb/dft/scan_mini_top.v "$work/mini_top" 
   --block "obj_tile=$tile" --chains 'clk {3} reg_clk {4}' > "$work/mini_top.log" 2>&1
 record partition-in-level PASS $?
 
+# A partition's scan_out that also drives a flop's D pin
+perl -0pe 's/\.D\(d\[1\]\),(\s+\.SE\(scan_en\),\s+\.SI\(hub_q0\))/.D(tile_out2),$1/' tb/dft/scan_mini_top.v \
+  > "$work/mini_top_out_to_d.v"
+bash tb/dft/scan_shift.sh scan_mini_top "$work/mini_top_out_to_d.v" "$work/mini_top_out_to_d" \
+  "$work/mini_top_out_to_d.summary" --block "obj_tile=$tile" --chains 'clk {3} reg_clk {4}' \
+  > "$work/mini_top_out_to_d.log" 2>&1
+record partition-scan-out-to-d FAIL $? "control error scan_out: u_tile.scan_out on net tile_out2 reaches hub_f1.D" \
+  "$work/mini_top_out_to_d.summary"
+
 for kind in swap break se se-inverted scan-in-d scan-in-gate; do
   python3 scripts/scan_chains.py mutate --netlist "$tile" --trace "$work/good/trace.json" --kind $kind --chain 1 \
     --out "$work/mutant_$kind.v" > "$work/mutant_$kind.note"
