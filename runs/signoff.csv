@@ -35,18 +35,18 @@ epie_engine-revision,wire_length_um,910806
 obj_tile-base,bench_cycles_per_position,4096
 obj_tile-base,bench_lanes,4
 obj_tile-base,bench_release_cycles,13
-obj_tile-base,cell_area_um2,4362.39
+obj_tile-base,cell_area_um2,4478.36
 obj_tile-base,core_area_um2,48919.1
 obj_tile-base,die_area_um2,48960
-obj_tile-base,excepted_endpoints,0
-obj_tile-base,exceptions,1
-obj_tile-base,hold_slack_ns,0.009505
+obj_tile-base,excepted_endpoints,6
+obj_tile-base,exceptions,3
+obj_tile-base,hold_slack_ns,0.010266
 obj_tile-base,period_ns,0.7407
-obj_tile-base,power_mw,121.141
-obj_tile-base,setup_slack_ns,0.006305
+obj_tile-base,power_mw,121.222
+obj_tile-base,setup_slack_ns,0.006376
 obj_tile-base,synth_cells,25401
-obj_tile-base,timed_endpoints,22638
-obj_tile-base,wire_length_um,598360
+obj_tile-base,timed_endpoints,22632
+obj_tile-base,wire_length_um,603938
 obj_tile-revision,bench_cycles_per_position,4096
 obj_tile-revision,bench_lanes,4
 obj_tile-revision,bench_release_cycles,13
