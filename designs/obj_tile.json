@@ -76,7 +76,8 @@
       "+test=reset_reg_open",
       "+test=reset_core",
       "+test=reset_load",
-      "+test=drop_late_frame"
+      "+test=drop_late_frame",
+      "+test=requests"
     ]
   },
   "spec": "doc/spec.rst",

@@ -304,7 +304,9 @@ sweep-start flag in bit 16 and the last flag in bit 17. Other bits are
 ignored. A position with ``x > 192`` or ``y > 192`` is dropped and counted,
 and its amplitude frame is discarded. A dropped position hands its last flag
 to the newest accepted position whose I2 has not started (or to nobody, if
-there is none) and its sweep-start flag to the next accepted position.
+there is none) and its sweep-start flag to the next accepted position. While
+``CTRL.RUN`` is clear or a transfer is requested, the newest accepted
+position takes the last flag once no accepted position waits behind it.
 
 The host writes the next sweep's factors into ``ALPHA_NEXT`` and
 ``BETA_NEXT`` and then sets ``FACTORS_VALID``. A position with the

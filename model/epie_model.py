@@ -411,8 +411,13 @@ def overlaps(a, b):
     return abs(a.x - b.x) < OVERLAP and abs(a.y - b.y) < OVERLAP
 
 
-def resolve_positions(words):
-    """Accepted positions with their flags after the dropped ones handed theirs on."""
+def resolve_positions(words, stops=()):
+    """Accepted positions with their flags after the dropped ones handed theirs on.
+
+    stops lists the counts of position words after which the host stopped
+    (CTRL.RUN cleared or a transfer requested) until every position before
+    was written. The newest accepted position then takes the last flag.
+    """
     accepted = []
     dropped = 0
     pending_sweep = False
@@ -426,9 +431,11 @@ def resolve_positions(words):
             if last and accepted:
                 accepted[-1].last = True
             pending_sweep = pending_sweep or sweep_start
-            continue
-        accepted.append(Position(x, y, sweep_start or pending_sweep, last, index))
-        pending_sweep = False
+        else:
+            accepted.append(Position(x, y, sweep_start or pending_sweep, last, index))
+            pending_sweep = False
+        if index + 1 in stops and accepted:
+            accepted[-1].last = True
     return accepted, dropped
 
 
@@ -498,9 +505,14 @@ class Engine:
     def load_probe(self, probe):
         self.probe = np.array(probe, dtype=np.int64).reshape(FRAME, FRAME, 2)
 
-    def run(self, position_words, amp_last, amp_data, factor_sets, keep_frames=False):
-        """Apply a whole stream. factor_sets lists (alpha, beta) in Q4.12."""
-        accepted, dropped = resolve_positions(position_words)
+    def run(self, position_words, amp_last, amp_data, factor_sets, keep_frames=False, stops=None):
+        """Apply a whole stream. factor_sets lists (alpha, beta) in Q4.12.
+
+        stops maps a count of position words to the probe loaded while the
+        host was stopped after them, or to None (see resolve_positions).
+        """
+        stops = stops or {}
+        accepted, dropped = resolve_positions(position_words, stops)
         frames = split_frames(amp_last, amp_data)
         if len(frames) < len(position_words):
             raise ValueError(f"{len(position_words)} positions but {len(frames)} amplitude frames")
@@ -513,7 +525,17 @@ class Engine:
         previous = None
         trace = []
 
+        loads = sorted(((count, probe) for count, probe in stops.items() if probe is not None),
+                       key=lambda item: item[0])
+        loaded_at = -2
+
         for number, position in enumerate(accepted):
+            # Probe loads while stopped, after every earlier update
+            while loads and loads[0][0] <= position.stream_index:
+                self.load_probe(loads.pop(0)[1])
+                probe_two_back = self.probe.copy()
+                loaded_at = number
+
             if position.sweep_start:
                 if next_set >= len(factors):
                     raise ValueError(f"position {number} starts a sweep but no factor set is left")
@@ -523,6 +545,7 @@ class Engine:
             # Probe for the exit wave
             latest = previous is not None and (overlaps(position, previous) or previous.last)
             probe_for_wave = self.probe if latest else probe_two_back
+            probe_after = number - 1 if latest else number - 2
 
             rows = slice(position.y, position.y + FRAME)
             columns = slice(position.x, position.x + FRAME)
@@ -549,7 +572,7 @@ class Engine:
                 "last": position.last,
                 "alpha": alpha,
                 "beta": beta,
-                "probe_after": number - 1 if latest else number - 2,
+                "probe_after": probe_after if probe_after >= loaded_at else -1,
                 "f1_shift": spectral.f1_shift,
                 "f2_shift": spectral.f2_shift,
                 "amplitude_shift": spectral.amplitude_shift,
@@ -566,6 +589,8 @@ class Engine:
             trace.append(entry)
             previous = position
 
+        for _, probe in loads:
+            self.load_probe(probe)
         return RunResult(len(accepted), dropped, amp_errors, trace)
 
 

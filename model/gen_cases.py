@@ -116,10 +116,27 @@ DROP_LATE_FRAME = [
     position(0, 0, "S"), position(128, 0), position(250, 0), position(0, 128, "L"),
 ]
 
+# Requests that meet, in one run: RUN cleared with two positions in flight,
+# a probe load and later an unload requested with positions in flight, and
+# RUN cleared with ten positions queued and three frames sent. The host stops
+# after 2, 4 and 15 position words, and the load puts the starting probe back.
+QUEUED = [position(10 if i % 2 == 0 else 150, 10 + 16 * i) for i in range(10)]
+QUEUED[0] = position(10, 10, "S")
+QUEUED[-1] = position(150, 154, "L")
+
+REQUESTS = [
+    position(0, 0, "S"), position(150, 150),
+    position(0, 128), position(150, 20),
+    *QUEUED,
+    position(100, 170),
+]
+REQUESTS_STOPS = {2: None, 4: "probe_init", 15: None}
+
 FACTORS_ONE = [(q412(0.75), q412(0.5))]
 FACTORS_TWO = [(q412(0.75), q412(0.5)), (q412(0.625), q412(0.875))]
 FACTORS_STRONG = [(q412(0.75), q412(0.5)), (q412(15), q412(15))]
 FACTORS_BRIGHT = [(q412(0.5), q412(0.5))]
+FACTORS_REQUESTS = [(1000, 1000), (1500, 6000)]
 
 # The bright probe and a brighter starting object drive the exit wave past
 # 0.5, so that F1 takes its input shift of -1 in the cases that use them.
@@ -135,7 +152,10 @@ CASE_LIST = [
     ("load_readback", [], [], "random"),
     ("reset_short", RESET_SHORT, FACTORS_BRIGHT, "bright"),
     ("drop_late_frame", DROP_LATE_FRAME, FACTORS_ONE, "normal"),
+    ("requests", REQUESTS, FACTORS_REQUESTS, "normal"),
 ]
+
+CASE_STOPS = {"requests": REQUESTS_STOPS}
 
 
 def write_lines(path, lines):
@@ -219,10 +239,13 @@ def write_case(name, entries, factors, start_object, start_probe, truth):
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
     words, amp_last, amp_data = build_streams(entries, *truth)
+    stops = CASE_STOPS.get(name, {})
+    loads = {"probe_init": start_probe}
 
     model.reset_saturations()
     engine = model.Engine(start_object, start_probe)
-    result = engine.run(words, amp_last, amp_data, factors, keep_frames=True)
+    result = engine.run(words, amp_last, amp_data, factors, keep_frames=True,
+                        stops={count: loads.get(load) for count, load in stops.items()})
     saturated = dict(model.saturations)
     directions, lanes = update_saturations(result, start_probe)
 
@@ -243,6 +266,8 @@ def write_case(name, entries, factors, start_object, start_probe, truth):
     write_lines(folder / "probe_init.hex", model.transfer_lines(model.probe_to_beats(start_probe)))
     write_lines(folder / "probe_expected.hex", model.transfer_lines(model.probe_to_beats(engine.probe)))
     write_lines(folder / "trace.txt", trace_lines(result))
+    if stops:
+        write_lines(folder / "stops.txt", [f"{count} {load or ''}".strip() for count, load in stops.items()])
     return meta, saturated, directions, lanes, result.trace
 
 
@@ -270,6 +295,13 @@ def check_geometry():
     short = accepted(RESET_SHORT)
     assert not model.overlaps(short[1], short[0])
     assert model.overlaps(short[2], short[1])
+
+    # The stops alone decide which probe the position after them uses
+    requests = accepted(REQUESTS)
+    for count in REQUESTS_STOPS:
+        if count < len(requests):
+            assert not model.overlaps(requests[count], requests[count - 1])
+            assert "L" not in REQUESTS[count - 1][2]
 
 
 def main():

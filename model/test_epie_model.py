@@ -238,6 +238,15 @@ def test_dropped_last_with_nobody_waiting():
     assert dropped == 1 and len(accepted) == 1 and accepted[0].last
 
 
+def test_stop_flags_the_newest_position():
+    words = [model.encode_position(0, 0, True), model.encode_position(64, 0),
+             model.encode_position(200, 0), model.encode_position(128, 0)]
+    accepted, _ = model.resolve_positions(words, stops=[3])
+    assert [p.last for p in accepted] == [False, True, False]
+    accepted, _ = model.resolve_positions(words, stops=[0, 1, 4])
+    assert [p.last for p in accepted] == [True, False, True]
+
+
 # Ordering rules
 
 def stream(points, truth_object, truth_probe, beats=None):
@@ -265,10 +274,11 @@ def scene(seed=8):
     return truth_object, truth_probe, start_object, start_probe
 
 
-def straight_reference(points, frames, factor_sets, start_object, start_probe):
+def straight_reference(points, frames, factor_sets, start_object, start_probe, stops=None):
     """The rules written out again with the whole probe history kept."""
+    stops = stops or {}
     accepted, _ = model.resolve_positions(
-        [model.encode_position(x, y, "S" in f, "L" in f) for x, y, f in points])
+        [model.encode_position(x, y, "S" in f, "L" in f) for x, y, f in points], stops)
     obj = start_object.copy()
     probes = {-2: start_probe.copy(), -1: start_probe.copy()}
     sets = iter(factor_sets)
@@ -281,6 +291,10 @@ def straight_reference(points, frames, factor_sets, start_object, start_probe):
             before = accepted[m - 1]
             if before.last or (abs(position.x - before.x) < 64 and abs(position.y - before.y) < 64):
                 use = m - 1
+            # a probe loaded in a stop between m-1 and m is all that m and m+1 see
+            for count, probe in stops.items():
+                if probe is not None and before.stream_index < count <= position.stream_index:
+                    probes[m - 1] = probes[m - 2] = np.array(probe)
         patch = obj[position.y:position.y + 64, position.x:position.x + 64].copy()
         wave = model.exit_wave(patch, probes[use])
         frame = frames[position.stream_index]
@@ -291,13 +305,13 @@ def straight_reference(points, frames, factor_sets, start_object, start_probe):
     return obj, probes[len(accepted) - 1]
 
 
-def run_points(points, factor_sets, beats=None, seed=8):
+def run_points(points, factor_sets, beats=None, seed=8, stops=None):
     truth_object, truth_probe, start_object, start_probe = scene(seed)
     words, last, data = stream(points, truth_object, truth_probe, beats)
     engine = model.Engine(start_object, start_probe)
-    result = engine.run(words, last, data, factor_sets, keep_frames=True)
+    result = engine.run(words, last, data, factor_sets, keep_frames=True, stops=stops)
     frames = model.split_frames(last, data)
-    obj, probe = straight_reference(points, frames, factor_sets, start_object, start_probe)
+    obj, probe = straight_reference(points, frames, factor_sets, start_object, start_probe, stops)
     assert np.array_equal(engine.object, obj)
     assert np.array_equal(engine.probe, probe)
     return engine, result, start_object, start_probe
@@ -356,6 +370,26 @@ def test_dropped_last_in_the_middle():
     _, result, _, start_probe = run_points(points, [SET_A])
     assert [e["last"] for e in result.trace] == [False, True, False, True]
     check_probes(result, start_probe, [-2, -1, 1, 1])
+
+
+def test_stop_with_positions_in_flight():
+    # RUN cleared or a transfer after (128,0): (0,128) overlaps neither
+    # neighbour, yet it takes the probe after (128,0)
+    points = [(0, 0, "S"), (128, 0, ""), (0, 128, ""), (128, 128, "L")]
+    _, result, _, start_probe = run_points(points, [SET_A], stops={2: None})
+    assert [e["last"] for e in result.trace] == [False, True, False, True]
+    check_probes(result, start_probe, [-2, -1, 1, 1])
+
+
+def test_probe_load_in_a_stop():
+    points = [(0, 0, "S"), (128, 0, ""), (0, 128, ""), (128, 128, "L")]
+    loaded = model.quantize(np.full((64, 64), 0.3 + 0.1j))
+    engine, result, _, _ = run_points(points, [SET_A], stops={2: loaded})
+    assert [e["probe_after"] for e in result.trace] == [-2, -1, -1, -1]
+    for entry in result.trace[2:]:
+        assert np.array_equal(entry["probe_for_wave"], loaded)
+    first_update = model.probe_update(loaded, result.trace[2]["g"])
+    assert np.array_equal(engine.probe, model.probe_update(first_update, result.trace[3]["g"]))
 
 
 def test_sweep_factors():
@@ -467,8 +501,15 @@ def test_cases_replay():
         factors = model.read_factors(folder / "factors.hex")[:meta[2]]
         obj = model.beats_to_object(model.read_transfer(folder / "object_init.hex"))
         probe = model.beats_to_probe(model.read_transfer(folder / "probe_init.hex"))
+        stops = {}
+        if (folder / "stops.txt").exists():
+            loads = {"probe_init": probe}
+            for line in open(folder / "stops.txt"):
+                fields = line.split()
+                if fields and not line.startswith("//"):
+                    stops[int(fields[0])] = loads[fields[1]] if len(fields) > 1 else None
         engine = model.Engine(obj, probe)
-        result = engine.run(words, last[:meta[1]], data[:meta[1]], factors)
+        result = engine.run(words, last[:meta[1]], data[:meta[1]], factors, stops=stops)
         assert meta[3:6] == [result.positions_done, result.positions_dropped, result.amp_errors], folder.name
         expected = model.read_transfer(folder / "object_expected.hex")
         assert np.array_equal(model.object_to_beats(engine.object), expected), folder.name

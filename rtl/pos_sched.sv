@@ -111,6 +111,8 @@ module pos_sched (
   logic check_now;
   logic gather_now;
   logic handover;
+  logic run_q;
+  logic stop_last;
   logic hold;
   logic release_now;
 
@@ -160,7 +162,8 @@ module pos_sched (
   logic [1:0] issue_pass;
   logic [15:0] release_count;
 
-  // Queue, drained while RUN is clear
+  // Queue. The inlet drains the pins while RUN is clear, so every position
+  // that reaches us was accepted and is kept whatever RUN is now.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_enable <= 1'b0;
@@ -169,8 +172,8 @@ module pos_sched (
     end
   end
 
-  assign pos_ready = ready_enable & (~run | (~xfer_request & ~queue_full));
-  assign queue_push = pos_valid & pos_ready & run;
+  assign pos_ready = ready_enable & ~xfer_request & ~queue_full;
+  assign queue_push = pos_valid & pos_ready;
   assign queue_pop = ~head_valid & ~queue_empty;
 
   hub_fifo #(
@@ -197,6 +200,21 @@ module pos_sched (
   assign check_now = head_valid & ~head_out & ~need_factors & ~head_clear;
   assign gather_now = head_valid & head_clear & ~slot_valid[parity] & ~gather_busy;
   assign handover = drop_now & head_last & slot_valid[newest] & (slot_stage[newest] != STAGE_UPDATE);
+
+  // With RUN clear or a transfer waiting, no position can follow the newest
+  // one, so it takes the last flag and finishes. The inlet's pin register may
+  // still hold a position in the first cycle after RUN falls, so a cleared
+  // RUN counts from the second cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_q <= 1'b0;
+    end else begin
+      run_q <= run;
+    end
+  end
+
+  assign stop_last = (xfer_request | (~run & ~run_q)) & ~pos_valid & queue_empty & ~head_valid
+                   & slot_valid[newest] & ~slot_last[newest] & (slot_stage[newest] != STAGE_UPDATE);
 
   // An update counts as written in the cycle its last tile_done arrives
   always_comb begin
@@ -247,7 +265,7 @@ module pos_sched (
     end
   end
 
-  // Flags handed on by dropped positions, and the step factors
+  // Flags handed on by dropped positions or a stop, and the step factors
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_start <= 1'b0;
@@ -262,7 +280,7 @@ module pos_sched (
       end
       if (gather_now) begin
         after_last <= head_last;
-      end else if (handover) begin
+      end else if (handover || stop_last) begin
         after_last <= 1'b1;
       end
       if (take_now) begin
@@ -437,7 +455,7 @@ module pos_sched (
               default: slot_stage[s] <= STAGE_UPDATE;
             endcase
           end
-          if (handover && newest == s[0]) begin
+          if ((handover || stop_last) && newest == s[0]) begin
             slot_last[s] <= 1'b1;
           end
           if (done_pointer == s[0]) begin

@@ -163,7 +163,12 @@ module xfer_ctrl (
 
         XFER_UNLOAD: begin
           if (flush) begin
-            phase <= XFER_IDLE;
+            stopping <= 1'b1;
+          end
+          if (flush || stopping) begin
+            if (!objout_tvalid || delivered) begin
+              phase <= XFER_IDLE;
+            end
           end else if (delivered && objout_tlast) begin
             phase <= XFER_IDLE;
             unload_done <= 1'b1;
@@ -206,10 +211,12 @@ module xfer_ctrl (
   assign load_pop = phase == XFER_LOAD && objin_valid;
   assign objin_pop = load_pop;
 
-  // unload reads while every word in flight has a place in the FIFO or the
-  // output stage; a stopped unload is flushed in the next cycle
-  assign flush_next = phase == XFER_UNLOAD && !(run && unload);
-  assign unload_issue = phase == XFER_UNLOAD && !flush_next && !flush && beat <= last_beat
+  // Unload reads while every word in flight has a place in the FIFO or the
+  // output stage. A stopped unload is flushed in the next cycle, but a beat
+  // already on objout_tvalid stays there until it is taken, and the unload
+  // phase ends then.
+  assign flush_next = phase == XFER_UNLOAD && !stopping && !(run && unload);
+  assign unload_issue = phase == XFER_UNLOAD && !stopping && !flush_next && !flush && beat <= last_beat
                      && occupancy < 5'(OUT_SLOTS);
 
   always_ff @(posedge clk) begin
@@ -221,8 +228,10 @@ module xfer_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       occupancy <= '0;
+    end else if (flush) begin
+      occupancy <= 5'(objout_tvalid && !delivered);
     end else begin
       occupancy <= occupancy + 5'(unload_issue) - 5'(delivered);
     end
@@ -336,12 +345,15 @@ module xfer_ctrl (
   assign out_pop = !spare_valid && !fifo_empty;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       objout_tvalid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (flush) begin
+      objout_tvalid <= objout_tvalid && !delivered;
       spare_valid <= 1'b0;
     end else begin
       if (!objout_tvalid || delivered) begin
-        objout_tvalid <= spare_valid || out_pop;
+        objout_tvalid <= (spare_valid || out_pop) && !flush_next;
         spare_valid <= 1'b0;
       end else if (out_pop) begin
         spare_valid <= 1'b1;

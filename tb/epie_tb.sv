@@ -5,6 +5,7 @@ module epie_tb;
 
   localparam int ObjectBeats   = 16384;
   localparam int ProbeBeats    = 1024;
+  localparam int FrameBeats    = 1024;
   localparam int MaxPositions  = 1024;
   localparam int MaxAmpBeats   = 65536;
   localparam int MaxFactorSets = 256;
@@ -178,6 +179,7 @@ module epie_tb;
   int load_accepted;
 
   bit unload_active;
+  bit unload_hold;
   int unload_total;
   int unload_received;
   int unload_tlast_errors;
@@ -398,7 +400,7 @@ module epie_tb;
         unload_received++;
       end
     end
-    objout_tready <= !take_gap(RandomUnload, UnloadGap);
+    objout_tready <= !take_gap(RandomUnload, UnloadGap) && !unload_hold;
   end
 
   // Register port master. The host drives and samples on the falling edge of
@@ -586,20 +588,20 @@ module epie_tb;
   endtask
 
   // Object and probe transfers
-  task automatic load_transfer(input bit target, input int total);
-    logic [31:0] target_bit;
-    target_bit = target ? CtrlTarget : 32'h0;
-    phase = target ? "probe load" : "object load";
-
+  task automatic load_start(input bit target, input int total);
     @(negedge clk);
     load_next = 0;
     load_accepted = 0;
     load_total = total;
     load_guard = 1'b1;
-    reg_write(RegCtrl, CtrlRun | target_bit | CtrlLoad);
+    reg_write(RegCtrl, CtrlRun | (target ? CtrlTarget : 32'h0) | CtrlLoad);
     @(negedge clk);
     load_enable = 1'b1;
+  endtask
 
+  task automatic load_finish(input bit target, input int total);
+    logic [31:0] target_bit;
+    target_bit = target ? CtrlTarget : 32'h0;
     wait_status(StatusLoadDone);
     if (load_accepted != total) begin
       fail($sformatf("LOAD_DONE after %0d of %0d beats", load_accepted, total));
@@ -613,18 +615,18 @@ module epie_tb;
     reg_expect(RegStatus, 32'h1 << StatusLoadDone, 32'h0, "STATUS.LOAD_DONE after LOAD cleared");
   endtask
 
-  task automatic unload_transfer(input bit target, input int total);
-    logic [31:0] target_bit;
-    target_bit = target ? CtrlTarget : 32'h0;
-    phase = target ? "probe unload" : "object unload";
-
+  task automatic unload_start(input bit target, input int total);
     @(negedge clk);
     unload_total = total;
     unload_received = 0;
     unload_tlast_errors = 0;
     unload_active = 1'b1;
-    reg_write(RegCtrl, CtrlRun | target_bit | CtrlUnload);
+    reg_write(RegCtrl, CtrlRun | (target ? CtrlTarget : 32'h0) | CtrlUnload);
+  endtask
 
+  task automatic unload_finish(input bit target, input int total);
+    logic [31:0] target_bit;
+    target_bit = target ? CtrlTarget : 32'h0;
     wait (unload_received == total);
     wait_status(StatusUnloadDone);
     repeat (16) @(posedge clk);
@@ -635,6 +637,18 @@ module epie_tb;
     if (unload_tlast_errors != 0) begin
       fail($sformatf("objout_tlast wrong on %0d beats", unload_tlast_errors));
     end
+  endtask
+
+  task automatic load_transfer(input bit target, input int total);
+    phase = target ? "probe load" : "object load";
+    load_start(target, total);
+    load_finish(target, total);
+  endtask
+
+  task automatic unload_transfer(input bit target, input int total);
+    phase = target ? "probe unload" : "object unload";
+    unload_start(target, total);
+    unload_finish(target, total);
   endtask
 
   task automatic compare_words(input bit target, input int total, input string name);
@@ -1159,6 +1173,244 @@ module epie_tb;
     check_identity();
   endtask
 
+  // Requests that meet a running engine (interface specification, Requests
+  // that meet). Each step streams its own range of the case requests and
+  // checks the outcome at the ports. The run requests takes every step in
+  // turn from one reset and compares the memories with the model at the end,
+  // and the other runs take one step each.
+  localparam int StopWait      = 15000;
+  localparam int WriteLimit    = 40000;
+  localparam int QueuedLimit   = 60000;
+  localparam int HeldCycles    = 200;
+  localparam int QueuedFrames  = 3;
+
+  int done_base;
+
+  // Positions first to first + count - 1 and their frames. A sweep start in
+  // the range writes its factor set first, so a range holds one at most.
+  task automatic send_range(input int first, input int count);
+    int sweeps;
+    sweeps = 0;
+    for (int index = 0; index < first + count; index++) begin
+      if (position_words[index][16] === 1'b1) begin
+        if (index >= first) begin
+          reg_write(RegAlphaNext, {16'h0, factor_sets[sweeps][15:0]});
+          reg_write(RegBetaNext, {16'h0, factor_sets[sweeps][31:16]});
+          reg_write(RegFactorsValid, 32'h1);
+        end
+        sweeps++;
+      end
+    end
+
+    @(negedge clk);
+    amp_next = first * FrameBeats;
+    amp_total = (first + count) * FrameBeats;
+    amp_accepted = 0;
+    amp_frames = 0;
+    amp_frame_beats = 0;
+    amp_loop = 1'b0;
+    amp_stop_at_frame = 1'b0;
+    pos_next = first;
+    pos_total = first + count;
+    pos_accepted = 0;
+    pos_loop = 1'b0;
+    amp_enable = 1'b1;
+    pos_enable = 1'b1;
+  endtask
+
+  task automatic wait_range_taken(input int count);
+    wait (pos_accepted == count && amp_frames == count);
+  endtask
+
+  // Polls until POSITIONS_DONE reads the target with STATUS.IDLE set. In a
+  // transfer, a beat counted before a read that still finds a position
+  // unwritten means that the transfer did not wait.
+  task automatic wait_written(input int target, input int limit, input string event_name,
+                              input bit transfer = 1'b0);
+    int start;
+    int beats_before;
+    bit early;
+    start = cycle;
+    early = 1'b0;
+    forever begin
+      beats_before = transfer ? load_accepted + unload_received : 0;
+      reg_read(RegPositionsDone, last_done);
+      reg_read(RegStatus, last_status);
+      if (last_done == target && last_status[StatusIdle] === 1'b1) break;
+      if (last_done < target && beats_before != 0 && !early) begin
+        fail($sformatf("%0d transfer beats moved with POSITIONS_DONE at %0d of %0d", beats_before, last_done, target));
+        early = 1'b1;
+      end
+      if (cycle - start > limit) begin
+        abort($sformatf("POSITIONS_DONE reads %0d and STATUS.IDLE %b %0d cycles after %s, expected %0d and 1",
+                        last_done, last_status[StatusIdle], limit, event_name, target));
+      end
+      repeat (8) @(negedge reg_clk);
+    end
+    $display("[%0t] POSITIONS_DONE %0d and STATUS.IDLE set %0d cycles after %s", $time, last_done, cycle - start,
+             event_name);
+  endtask
+
+  // An unload stopped by clearing CTRL.UNLOAD while objout_tready is low.
+  // Beat 0 must stay on offer until it is taken, and no later beat follows.
+  task automatic step_unload_stop();
+    logic [127:0] offered_data;
+    logic         offered_last;
+    int           start;
+    bit           dropped;
+
+    phase = "unload stopped with a beat on offer";
+    read_words("probe_init.hex", ProbeBeats, 1'b1);
+    @(negedge clk);
+    unload_hold = 1'b1;
+    unload_start(1'b1, ProbeBeats);
+    wait (objout_tvalid === 1'b1);
+    @(negedge clk);
+    offered_data = objout_tdata;
+    offered_last = objout_tlast;
+    reg_write(RegCtrl, CtrlRun | CtrlTarget);
+
+    dropped = 1'b0;
+    repeat (HeldCycles) begin
+      @(negedge clk);
+      if (!dropped && (objout_tvalid !== 1'b1 || objout_tdata !== offered_data || objout_tlast !== offered_last)) begin
+        fail($sformatf("objout_tvalid %b after CTRL.UNLOAD was cleared with beat 0 on offer", objout_tvalid));
+        dropped = 1'b1;
+      end
+    end
+    if (offered_data !== expected_words[0] || offered_last !== 1'b0) begin
+      fail($sformatf("beat 0 offered as %h with objout_tlast %b", offered_data, offered_last));
+    end
+
+    unload_hold = 1'b0;
+    start = cycle;
+    while (unload_received == 0 && cycle - start < HeldCycles) @(negedge clk);
+    repeat (HeldCycles) @(negedge clk);
+    if (unload_received != 1) begin
+      fail($sformatf("%0d beats taken after the unload was stopped, expected 1", unload_received));
+    end else if (received_words[0] !== expected_words[0] || unload_tlast_errors != 0) begin
+      fail($sformatf("beat 0 taken as %h, expected %h", received_words[0], expected_words[0]));
+    end
+    reg_expect(RegStatus, 32'h1 << StatusUnloadDone, 32'h0, "STATUS.UNLOAD_DONE after a stopped unload");
+    unload_active = 1'b0;
+
+    unload_transfer(1'b1, ProbeBeats);
+    compare_words(1'b1, ProbeBeats, "probe after the stopped unload");
+  endtask
+
+  task automatic step_run_clear_inflight(input int first, input int count);
+    phase = "RUN cleared with positions in flight";
+    send_range(first, count);
+    wait_range_taken(count);
+    repeat (StopWait) @(negedge clk);
+    reg_write(RegCtrl, 32'h0);
+    wait_written(done_base + count, WriteLimit, "CTRL.RUN was cleared");
+    done_base += count;
+    reg_write(RegCtrl, CtrlRun);
+  endtask
+
+  task automatic step_load_inflight(input int first, input int count);
+    phase = "probe load requested with positions in flight";
+    read_words("probe_init.hex", ProbeBeats, 1'b0);
+    send_range(first, count);
+    wait_range_taken(count);
+    repeat (StopWait) @(negedge clk);
+    unload_received = 0;
+    load_start(1'b1, ProbeBeats);
+    wait_written(done_base + count, WriteLimit, "CTRL.LOAD was set", 1'b1);
+    done_base += count;
+    load_finish(1'b1, ProbeBeats);
+  endtask
+
+  task automatic step_unload_inflight(input int first, input int count);
+    phase = "probe unload requested with positions in flight";
+    send_range(first, count);
+    wait_range_taken(count);
+    repeat (StopWait) @(negedge clk);
+    load_accepted = 0;
+    unload_start(1'b1, ProbeBeats);
+    wait_written(done_base + count, WriteLimit, "CTRL.UNLOAD was set", 1'b1);
+    done_base += count;
+    unload_finish(1'b1, ProbeBeats);
+  endtask
+
+  // Positions taken at full rate, then RUN cleared once three frames are in.
+  // Those three are written while RUN is clear and the fourth waits for its
+  // frame, which comes once RUN is set again.
+  task automatic step_run_clear_queued(input int first, input int count);
+    int start;
+    phase = "RUN cleared with positions queued";
+    pos_gap = 0;
+    send_range(first, count);
+    wait (amp_frames == QueuedFrames - 1 && amp_frame_beats > FrameBeats - 100);
+    amp_stop_at_frame = 1'b1;
+    wait (!amp_enable);
+    amp_stop_at_frame = 1'b0;
+    if (pos_accepted != count) begin
+      fail($sformatf("%0d of %0d positions taken while %0d frames streamed", pos_accepted, count, QueuedFrames));
+    end
+    reg_write(RegCtrl, 32'h0);
+
+    start = cycle;
+    do begin
+      repeat (20) @(negedge reg_clk);
+      reg_read(RegPositionsDone, last_done);
+    end while (last_done < done_base + QueuedFrames && cycle - start < WriteLimit);
+    repeat (1000) @(negedge clk);
+    reg_read(RegPositionsDone, last_done);
+    reg_read(RegStatus, last_status);
+    $display("[%0t] POSITIONS_DONE %0d and STATUS.IDLE %b with CTRL.RUN clear", $time, last_done,
+             last_status[StatusIdle]);
+    if (last_done != done_base + QueuedFrames || last_status[StatusIdle] !== 1'b0) begin
+      fail($sformatf("POSITIONS_DONE %0d and STATUS.IDLE %b with CTRL.RUN clear, expected %0d and 0",
+                     last_done, last_status[StatusIdle], done_base + QueuedFrames));
+    end
+
+    reg_write(RegCtrl, CtrlRun);
+    @(negedge clk);
+    amp_enable = 1'b1;
+    wait_written(done_base + count, QueuedLimit, "CTRL.RUN was set again");
+    if (amp_frames != count) fail($sformatf("%0d of %0d frames taken", amp_frames, count));
+    done_base += count;
+    pos_gap = PosGap;
+  endtask
+
+  // Every step is called from here alone, because the Verilator build
+  // inlines each call of a task that waits, register accesses included.
+  task automatic run_requests(input string name);
+    bit all;
+    all = (name == "requests");
+    cycle_budget = cycle + (all ? 400000 : 200000);
+    read_case("requests");
+    reset_both();
+    set_run();
+    done_base = 0;
+    if (name == "unload_stop") begin
+      read_words("probe_init.hex", ProbeBeats, 1'b0);
+      load_transfer(1'b1, ProbeBeats);
+    end else begin
+      load_case_memories();
+    end
+
+    if (all || name == "unload_stop") step_unload_stop();
+    if (all || name == "run_clear_inflight") step_run_clear_inflight(0, 2);
+    if (all || name == "transfer_load") step_load_inflight(all ? 2 : 0, 2);
+    if (all || name == "run_clear_queued") step_run_clear_queued(4, 10);
+    if (all || name == "transfer_unload") step_unload_inflight(all ? 14 : 0, all ? 1 : 2);
+
+    if (all) begin
+      phase = "memories after the requests";
+      read_words("probe_expected.hex", ProbeBeats, 1'b1);
+      compare_words(1'b1, ProbeBeats, "probe");
+      check_counters();
+      unload_transfer(1'b0, ObjectBeats);
+      read_words("object_expected.hex", ObjectBeats, 1'b1);
+      compare_words(1'b0, ObjectBeats, "object");
+      phase = "identity";
+      check_identity();
+    end
+  endtask
+
   // Main sequence
   initial begin
     int unsigned seed;
@@ -1204,6 +1456,7 @@ module epie_tb;
     load_total = 0;
     load_accepted = 0;
     unload_active = 1'b0;
+    unload_hold = 1'b0;
     unload_total = 0;
     unload_received = 0;
     unload_tlast_errors = 0;
@@ -1259,6 +1512,8 @@ module epie_tb;
       "reset_core":     run_reset_core();
       "reset_load":     run_reset_load();
       "drop_late_frame": run_case("drop_late_frame", MidLateFrame);
+      "requests", "unload_stop", "run_clear_inflight", "transfer_load", "run_clear_queued",
+      "transfer_unload": run_requests(test_name);
       default:          abort({"unknown test ", test_name});
     endcase
 

@@ -4,7 +4,7 @@ THREADS ?= 4
 CC := cc
 CFLAGS := -O2 -mcx16
 
-RUNS := messages cycles-frames cycles-positions
+RUNS := messages cycles-frames cycles-positions messages-stops cycles-stops
 
 .PHONY: all $(RUNS) clean
 .SECONDARY:
@@ -17,6 +17,11 @@ $(RUNS): %: $(OUT)/%.log
 $(OUT)/messages.m: sched_messages.m
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(OUT)/messages-stops.m: sched_messages.m
+	@mkdir -p $(@D)
+	sed -e 's/^  POSITIONS: .*/  POSITIONS: 3;/' \
+	    -e 's/^  STOPS: .*/  STOPS: 1;/' $< > $@
 
 $(OUT)/cycles-frames.m: sched_cycles.m
 	@mkdir -p $(@D)
@@ -32,9 +37,17 @@ $(OUT)/cycles-positions.m: sched_cycles.m
 	    -e 's/^  FACTORS_ANY_CYCLE: .*/  FACTORS_ANY_CYCLE: false;/' \
 	    -e 's/^  SWEEP_STARTS: .*/  SWEEP_STARTS: false;/' $< > $@
 
+$(OUT)/cycles-stops.m: sched_cycles.m
+	@mkdir -p $(@D)
+	sed -e 's/^  POSITIONS: .*/  POSITIONS: 3;/' \
+	    -e 's/^  FRAMES_ANY_CYCLE: .*/  FRAMES_ANY_CYCLE: true;/' \
+	    -e 's/^  FACTORS_ANY_CYCLE: .*/  FACTORS_ANY_CYCLE: false;/' \
+	    -e 's/^  SWEEP_STARTS: .*/  SWEEP_STARTS: false;/' \
+	    -e 's/^  STOPS: .*/  STOPS: 1;/' $< > $@
+
 # The message model ends in a state that loops on itself, and the cycle
 # model restarts, so a stuck state is a deadlock in either.
-$(OUT)/messages.c: $(OUT)/messages.m
+$(OUT)/messages.c $(OUT)/messages-stops.c: $(OUT)/%.c: $(OUT)/%.m
 	rumur --deadlock-detection stuck --threads $(THREADS) --output $@ $<
 
 $(OUT)/cycles-%.c: $(OUT)/cycles-%.m

@@ -13,6 +13,7 @@ const
   FRAMES_ANY_CYCLE: true;     -- else a frame arrives as soon as the store has room
   FACTORS_ANY_CYCLE: false;   -- else the host sets FACTORS_VALID as soon as it is clear
   SWEEP_STARTS: true;         -- else no position carries the sweep-start flag
+  STOPS: 0;                   -- times the host may stop (RUN clear or a transfer)
   TILES: 2;
   QUEUE_DEPTH: 2;
   DROP_DEPTH: 2;
@@ -41,6 +42,7 @@ type
   tile_t: 0..TILES-1;
   ticket_t: 0..7;
   queue_count_t: 0..QUEUE_DEPTH;
+  stops_t: 0..STOPS;
   drop_count_t: 0..DROP_DEPTH;
   frame_count_t: 0..2;
   release_count_t: 0..COUNT_MAX;
@@ -103,11 +105,14 @@ type
     position_dropped: boolean;
     release_valid: boolean;
     release_cycles: release_count_t;
+    stop_flag: boolean;           -- for the checks only
   end;
 
   env_t: record
     -- host
     sent: count_t;
+    stopped: boolean;
+    stops_left: stops_t;
     patch: array [arrival_t] of patch_t;
     last: array [arrival_t] of boolean;
     start: array [arrival_t] of boolean;
@@ -293,6 +298,7 @@ begin
   n.position_dropped := false;
   n.release_valid := false;
   undefine n.release_cycles;
+  n.stop_flag := false;
 
   -- release counter
   if oe.df_last then
@@ -385,7 +391,15 @@ begin
       n.after_last := oe.last[o.head_arrival];
       clear_head(n);
     end;
-  elsif o.queue_count > 0 then
+  elsif o.queue_count = 0 then
+    -- stopped with no position behind the newest: it takes the last flag
+    y := other(o.parity);
+    if oe.stopped & o.slot[y].valid & !o.slot[y].last & o.slot[y].stage != UPDATE then
+      n.slot[y].last := true;
+      n.after_last := true;
+      n.stop_flag := true;
+    end;
+  else
     a := o.queue[0];
     n.head_valid := true;
     n.head_arrival := a;
@@ -554,6 +568,11 @@ begin
     n.drop_list[oe.drops_listed] := a;
     n.drops_listed := oe.drops_listed + 1;
     n.processed := oe.processed + 1;
+  end;
+
+  if o.stop_flag then
+    assert oe.accepted > 0 & oe.updates_issued < oe.accepted "last flag for a stop on a position already updated";
+    n.accepted_last[oe.accepted - 1] := true;
   end;
 
   -- gather start: ownership and the versions that the exit wave sees
@@ -797,8 +816,11 @@ begin
   s.position_dropped := false;
   s.release_valid := false;
   undefine s.release_cycles;
+  s.stop_flag := false;
 
   e.sent := 0;
+  e.stopped := false;
+  e.stops_left := STOPS;
   undefine e.patch;
   undefine e.last;
   undefine e.start;
@@ -859,11 +881,12 @@ begin
 end;
 
 
--- The host may send one position a cycle while pos_ready is high (the
--- final one with the last flag), finish an amplitude frame while the store
--- has room, and set FACTORS_VALID while it is clear. The last tile may
--- report one cycle late. Letting both frames and factors come in any cycle
--- takes too long, so each run frees one of them.
+-- The host may send one position a cycle while pos_ready is high, finish an
+-- amplitude frame while the store has room, and set FACTORS_VALID while it
+-- is clear. The last tile may report one cycle late. Letting both frames
+-- and factors come in any cycle takes too long, so each run frees one of
+-- them. The host sends nothing while it is stopped (below), and the final
+-- position needs the last flag only when no stop is left for it.
 
 ruleset send: boolean; patch: patch_t; last: boolean; start: boolean;
         frame: boolean; write_factors: boolean; skew: boolean do
@@ -871,7 +894,8 @@ ruleset send: boolean; patch: patch_t; last: boolean; start: boolean;
     !e.finished &
     (send | (patch = P0 & !last & !start)) &
     (SWEEP_STARTS | !start) &
-    (!send | (s.queue_count < QUEUE_DEPTH & e.sent < POSITIONS & (last | e.sent < POSITIONS - 1))) &
+    (!send | (!e.stopped & s.queue_count < QUEUE_DEPTH & e.sent < POSITIONS &
+              (last | e.sent < POSITIONS - 1 | e.stops_left > 0))) &
     (frame -> (e.frames_sent < POSITIONS & e.store_count < 2)) &
     (frame | FRAMES_ANY_CYCLE | !(e.frames_sent < POSITIONS & e.store_count < 2)) &
     (write_factors -> (!e.factors_valid & e.factor_id < POSITIONS)) &
@@ -889,6 +913,24 @@ ruleset send: boolean; patch: patch_t; last: boolean; start: boolean;
       e.finished := true;
     end;
   end;
+end;
+
+-- The host stops, as by clearing RUN or requesting a transfer, between two
+-- clock edges. Frames still come, as they do for a transfer. A stop after
+-- the final position lasts to the end.
+rule "host stops"
+  !e.finished & !e.stopped & e.stops_left > 0
+==>
+begin
+  e.stopped := true;
+  e.stops_left := e.stops_left - 1;
+end;
+
+rule "host goes on"
+  !e.finished & e.stopped & e.sent < POSITIONS
+==>
+begin
+  e.stopped := false;
 end;
 
 -- A finished run starts again, so that only a stuck run is a deadlock

@@ -9,6 +9,7 @@
 const
   POSITIONS: 4;
   TILES: 2;
+  STOPS: 0;       -- times the host may stop (RUN clear or a transfer)
 
 type
   arrival_t: 0..POSITIONS-1;
@@ -17,6 +18,7 @@ type
   buffer_t: 0..1;
   frame_slot_t: 0..1;
   frame_count_t: 0..2;
+  stops_t: 0..STOPS;
 
   -- P0 overlaps P1 and P1 overlaps P2, but P0 does not overlap P2
   patch_t: enum { P0, P1, P2, OUT };
@@ -55,6 +57,8 @@ var
   host_start: array [arrival_t] of boolean;
   frames_sent: count_t;
   factors_valid: boolean;
+  stopped: boolean;
+  stops_left: stops_t;
 
   -- scheduler head
   head_valid: boolean;
@@ -230,6 +234,8 @@ begin
   undefine host_start;
   frames_sent := 0;
   factors_valid := false;
+  stopped := false;
+  stops_left := STOPS;
 
   head_valid := false;
   undefine head_arrival;
@@ -287,11 +293,13 @@ begin
 end;
 
 
--- Host
+-- Host. It sends nothing while stopped (RUN clear or a transfer requested),
+-- and a stop after the final position lasts to the end, so that position
+-- needs the last flag only when no stop is left for it.
 
 ruleset patch: patch_t; last: boolean; start: boolean do
   rule "host sends a position"
-    sent < POSITIONS & !head_valid & (last | sent < POSITIONS - 1)
+    sent < POSITIONS & !head_valid & !stopped & (last | sent < POSITIONS - 1 | stops_left > 0)
   ==>
   begin
     host_patch[sent] := patch;
@@ -320,6 +328,21 @@ begin
   factors_valid := true;
 end;
 
+rule "host stops"
+  !stopped & stops_left > 0
+==>
+begin
+  stopped := true;
+  stops_left := stops_left - 1;
+end;
+
+rule "host goes on"
+  stopped & sent < POSITIONS
+==>
+begin
+  stopped := false;
+end;
+
 
 -- Scheduler head
 
@@ -343,6 +366,16 @@ begin
   head_valid := false;
   undefine head_arrival;
   head_factored := false;
+end;
+
+rule "stop flags the newest position"
+  stopped & !head_valid & accepted > 0 & !position_last[accepted-1] &
+  (stage[accepted-1] = GATHER | stage[accepted-1] = READY | stage[accepted-1] = DID_F1 |
+   stage[accepted-1] = DID_F2 | stage[accepted-1] = DID_I1)
+==>
+begin
+  position_last[accepted-1] := true;
+  after_last := true;
 end;
 
 rule "take the factor set"
