@@ -65,6 +65,9 @@ Positions
 The position word and the rules for dropped and flagged positions are in
 the engine specification. The engine accepts a position when ``CTRL.RUN``
 is set, no load or unload is requested, and its position queue has room.
+Positions accepted before ``CTRL.RUN`` is cleared are kept and written in
+order, and one whose amplitude frame has not been taken waits for it until
+``RUN`` is set again.
 
 Amplitudes
 ----------
@@ -102,6 +105,11 @@ transfer's beats in order with ``objout_tlast`` on the last, then sets
 ``STATUS.UNLOAD_DONE``. If both are set, the unload runs first. While
 either bit is set, no position is accepted. The target is read when a
 transfer starts. A transfer runs once each time its ``CTRL`` bit is set.
+
+Clearing ``CTRL.UNLOAD`` during an unload stops it. A beat on offer stays
+valid, with its ``objout_tdata`` and ``objout_tlast``, until it is taken,
+and the unload ends then. No later beat is sent and ``UNLOAD_DONE`` stays
+clear. Positions and the next transfer wait until the unload has ended.
 
 Register port
 =============
@@ -191,7 +199,7 @@ Requests that meet
    * - ``CTRL.LOAD`` or ``UNLOAD`` set with positions in flight
      - the transfer waits until every accepted position is written, and no new position is accepted meanwhile
    * - ``CTRL.RUN`` cleared with positions in flight
-     - positions in flight finish, and the streams are drained. A part amplitude frame is discarded. Complete frames stay and pair with the next positions.
+     - accepted positions finish in order, each with its own frame, and one whose frame has not been taken waits until ``CTRL.RUN`` is set again. The streams are drained. A part amplitude frame is discarded. Complete frames stay and pair with the next positions.
    * - ``CTRL.RUN`` cleared during a transfer
      - it stops as when its ``CTRL`` bit is cleared, and the load stream is drained
    * - ``rst_n`` during a load, unload or position
