@@ -107,3 +107,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {494 * $dbu}] [expr {14 * $dbu}] \
   [expr {512 * $dbu}] [expr {round($corridor * $dbu)}]]
 $blockage setSoft
+
+# The corridor under spectral's south-west corner takes the hub's nets east
+# and the probe scaler's repair buffers (about 700 at the clock tree
+# stage). Global route overflowed there by one and two tracks (x 592 to
+# 594 um, y 10 to 27 um) in both outlines, so that corner is kept lighter
+# too.
+set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {582 * $dbu}] [expr {8 * $dbu}] \
+  [expr {600 * $dbu}] [expr {round($corridor * $dbu)}]]
+$blockage setSoft
