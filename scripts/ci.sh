@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-JOBS=${CI_JOBS:-4}
+JOBS=${CI_JOBS:-3}
 mkdir -p build/ci build/signoff
 
 # A sign-off run of some checks must end in PARTIAL with nothing failed
@@ -16,21 +16,35 @@ signoff_only() {
   signoff run signoff/$level.toml --only "$checks" --out "$out" -j "$JOBS"
 }
 
+# One level's function checks, with its verdict on the summary's line
+function_level() {
+  local level=$1
+  local checks=lock,design,bench,coverage,mutants
+  local log=build/ci/function-$level.log
+  local start=$SECONDS
+  signoff_only $level $checks > "$log" 2>&1
+  if tail -1 "$log" | grep -q "^SIGNOFF PARTIAL"; then
+    echo "pass  $level: $checks  $((SECONDS - start)) s"
+  else
+    echo "FAIL  $level: $checks  $((SECONDS - start)) s"
+    return 1
+  fi
+}
+
+# The levels side by side, since mutants and coverage at each take the
+# better part of an hour
 function_checks() {
   local failed=0
+  local pids=()
   local level
   for level in epie_engine obj_tile spectral; do
-    local checks=lock,design,bench,coverage,mutants
-    local log=build/ci/function-$level.log
-    local start=$SECONDS
-    signoff_only $level $checks > "$log" 2>&1
-    if tail -1 "$log" | grep -q "^SIGNOFF PARTIAL"; then
-      echo "pass  $level: $checks  $((SECONDS - start)) s"
-    else
-      echo "FAIL  $level: $checks  $((SECONDS - start)) s"
-      failed=1
-    fi
+    function_level $level > build/ci/function-$level.summary &
+    pids+=($!)
   done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || failed=1
+  done
+  cat build/ci/function-*.summary
   return $failed
 }
 
