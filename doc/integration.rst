@@ -18,21 +18,22 @@ registers, because the port budgets (300 ps north, 330 ps south) are
 counted from that arrival and not from the ``clk`` pin. The arrival is
 published per corner with each release:
 
-==========  ========  ==================  ======================
-clock       corner    flow, arrival (ps)  sign-off, arrival (ps)
-==========  ========  ==================  ======================
-``clk``     slow      814.0               847.5
-``clk``     fast      521.0               552.2
-``reg_clk`` slow      376.2               403.4
-``reg_clk`` fast      253.9               277.8
-==========  ========  ==================  ======================
+===========  ========  ==================  ======================
+clock        corner    flow, arrival (ps)  sign-off, arrival (ps)
+===========  ========  ==================  ======================
+``clk``      slow      904.4               1,014.2
+``clk``      fast      580.3               585.5
+``reg_clk``  slow      220.0               not read
+``reg_clk``  fast      141.5               not read
+===========  ========  ==================  ======================
 
 The flow's figures come from ``make port-latency`` on the routed top in the
-base outline (r16). Sign-off's are the clock arrival at the register that
-it takes as each port's reference, from its timing run top-t3 on the same
-layout. Sign-off extracts the top with OpenROAD's extractor, which gives
-the top's long clock nets up to 17% more capacitance than the flow's, so
-its arrivals come about 30 ps later. A neighbour should take sign-off's
+base outline (r18). Sign-off's are the clock arrival, with its derate, at
+the register that it takes as the ``clk`` ports' reference, from its timing
+run top-base-t1 on the same layout; that run's reports give no
+``reg_clk`` port path. Sign-off extracts the top with OpenROAD's
+extractor, which gives the top's long clock nets more capacitance than the
+flow's, so its arrivals come later. A neighbour should take sign-off's
 figures.
 
 The revised outline gives the frame pre-processor a strip 18.9 um deep along
@@ -56,7 +57,11 @@ Test
 both are 1 and both clocks run at 100 MHz. There are 33 chains, 32 on
 ``clk`` and one on ``reg_clk``, of at most 2,000 flops each. With
 ``test_mode`` set, every clock gate is open and the synchronized resets
-follow the reset pins.
+follow the reset pins. In shift, ``scan_in`` may change at the engine's
+mean clock arrival, the reference of the stream ports, and no earlier: the
+partitions take their scan inputs with no hold margin outside their pins,
+and the flat timing of the base top holds each chain's first flop by
+77.9 ps from there at the fast corner (r18).
 
 Power
 =====
