@@ -65,18 +65,18 @@ obj_tile-revision,wire_length_um,635425
 spectral-base,bench_cycles_per_position,4096
 spectral-base,bench_lanes,4
 spectral-base,bench_release_cycles,13
-spectral-base,cell_area_um2,15576.5
+spectral-base,cell_area_um2,16050.5
 spectral-base,core_area_um2,83660
 spectral-base,die_area_um2,83721.6
-spectral-base,excepted_endpoints,0
-spectral-base,exceptions,1
-spectral-base,hold_slack_ns,0.002522
+spectral-base,excepted_endpoints,26
+spectral-base,exceptions,3
+spectral-base,hold_slack_ns,0.00722
 spectral-base,period_ns,0.7407
-spectral-base,power_mw,217.761
-spectral-base,setup_slack_ns,0.001479
+spectral-base,power_mw,220.725
+spectral-base,setup_slack_ns,0.001257
 spectral-base,synth_cells,97763
-spectral-base,timed_endpoints,79194
-spectral-base,wire_length_um,1.19176e+06
+spectral-base,timed_endpoints,79168
+spectral-base,wire_length_um,1.17564e+06
 spectral-revision,bench_cycles_per_position,4096
 spectral-revision,bench_lanes,4
 spectral-revision,bench_release_cycles,13
