@@ -54,6 +54,13 @@ r16     epie_engine  base      final      0         0          0          0     
 r16     epie_engine  revision  final      0         0          0          0         0      8,346        52,612
 r16     spectral     revision  final      -2.6      -2.6       0          0         0      15,754       116,734
 r17     epie_engine  revision  final      0         0          0          0         0      8,149        53,228
+r18     epie_engine  -         synthesis  -         -          -          -         -      -            37,986
+r18     obj_tile     base      final      0         0          0          0         0      4,478        36,287
+r18     obj_tile     revision  final      0         0          0          0         0      4,570        35,030
+r18     spectral     base      final      -1.8      -1.8       0          0         0      16,051       115,083
+r18     spectral     revision  final      0         0          -1.6       0         0      16,202       116,989
+r18     epie_engine  base      final      0         0          0          0         0      8,525        53,181
+r18     epie_engine  revision  final      0         0          0          0         0      7,864        53,154
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the
@@ -84,4 +91,5 @@ r14   ``r14_port_references_and_top_grid.rst``     port references after extract
 r15   ``r15_amplitude_slice_and_port_clocks.rst``  amplitude slice in the hub; the top's stream pin registers ahead of the mean; spectral's revision buffers at its pins
 r16   ``r16_unload_gate_and_rtl_freeze.rst``       unload clock gate; RTL freeze at e49a509; the revised top's clock buffers apart; spectral's revision under 66%
 r17   ``r17_top_signoff_and_revised_ports.rst``    the base top signed off; the revised top's ports repaired one corner at a time
+r18   ``r18_stop_requests_and_scan_inputs.rst``    stop requests mended at the ports; partitions' scan inputs held; every layout rebuilt
 ====  ===========================================  ============================================================

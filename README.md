@@ -13,91 +13,97 @@ partitions and one `spectral` partition, with 92 SRAM macros.
 
 ## Targets and results
 
-Figures come from runs r16 and r17 (commits e49a509 to the commit that
-adds `runs/r17_top_signoff_and_revised_ports.rst`) unless the last column
-names another. The partitions' layouts are those of r16, rebuilt unchanged
-in r17. A figure from the flow is the flow's own extraction at the slow
-corner alone; a sign-off figure is from the `signoff` command's run named
-there. The RTL is frozen at commit e49a509.
+Figures come from run r18 (commits 4046a5f to the commit that adds
+`runs/r18_stop_requests_and_scan_inputs.rst`), in which the RTL's stop
+requests were mended and every level and outline was laid out again,
+unless the last column names another run. A figure from the flow is the
+flow's own extraction; a sign-off figure is from the `signoff` command's
+run named there. The RTL is that of commit a14dfe6.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.3 ps (tile-base9), revision +7.0 ps (tile-rev4); `spectral` base +1.5 ps (spectral-base8), revision +4.8 ps (specrev-4); top base +17.8 ps (top-base5), revision +0.5 ps (toprev-5); flat across the hierarchy +9.3 ps (`make flat-timing`, base layouts) | r16, r17 |
-| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` +9.5 ps (tile-base9, tile-rev4); `spectral` +2.5 ps (spectral-base8), revision +2.1 ps (specrev-4); top base +3.5 ps (top-base5), revision +1.1 ps (toprev-5); flat +9.7 ps at the fast corner | r16, r17 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.4 ps (tile-base10), revision +8.2 ps (tile-rev5); `spectral` base +1.3 ps (spectral-base10), revision +12.1 ps (specrev-t1); top base -13.4 ps on `objout_tready` (top-base-t1), revision passes (toprev-t7) | r18 |
+| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` +10.3 ps (tile-base10, tile-rev5); `spectral` base +7.2 ps, revision -0.9 ps at SS; top base passes (top-base-t1), revision -3.0 ps at FF on `pos_valid` (toprev-t7) | r18 |
 | throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain` |
-| utilization, base outline | 60% a partition | routed: `obj_tile` 55.2% (macro-limited), `spectral` 59.3% | r16 |
-| utilization, revised outline | <= 66% | routed: `obj_tile` 61.2%; `spectral` 65.55% | r16 |
+| utilization, base outline | 60% a partition | routed: `obj_tile` 55.4% (macro-limited), `spectral` 59.9% | r18 |
+| utilization, revised outline | <= 66% | routed: `obj_tile` 61.3%; `spectral` 66.14%, over | r18 |
 | channels between partitions | <= 12 um | 12 um | floorplan check |
-| SLVT share | <= 35% of cells | routed: `obj_tile` 32.8% (base), 33.0% (revision); `spectral` 31.0%, 32.9%; top 27.5%, 29.2% | r16, r17 |
-| scan chains | <= 2,500 flops | tile 1,505; shift simulation passes on every chain of the routed tile, `spectral` and top (33 chains) | r12, CI |
-| clock insertion | balanced at the registers | top's mean arrival 814.0 ps (flow) and 847.5 ps (sign-off's reference register) at the slow corner, its 215 stream input registers 45 to 117 ps ahead on purpose; skew at a partition's registers 19.6 ps (tile), 28.4 ps (`spectral`) | r14, r16 |
-| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` 0.71%; `spectral` 0.89%; top base 1.74% on VDD, 1.45% on VSS (top-base5); top revision unmeasured: toprev-5 read 1.80% / 1.55% without the tiles' power, about 37% of the block's current | r14 to r17 |
-| coverage | 90% of lines and branches | `obj_tile` 96.5% / 100%, `spectral` 99.8% / 98.4%, top passes (top-base5) | r12, r17 |
-| size | about 310,000 cells, 92 SRAMs | 237,499 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 38,132); 92 SRAMs | r11, r16 |
-| sign-off | SIGNOFF PASS at every level, both outlines | base outline: `obj_tile` (tile-base9), `spectral` (spectral-base8) and the top (top-base5) PASS on the frozen RTL; revised outline: `obj_tile` (tile-rev4) and `spectral` (specrev-4) PASS, the top FAIL on clock slew and `levels` (toprev-5), see below | r16, r17 |
+| SLVT share | <= 35% of cells, checked by CI and `make signoff` | routed: `obj_tile` 32.3% (base), 32.9% (revision); `spectral` 32.7%, 33.0%; top 32.9%, 24.5% | r18 |
+| scan chains | <= 2,500 flops | tile 1,505; shift simulation and the scan control check pass on every chain of the routed tile, `spectral` and top (33 chains) | CI |
+| scan inputs in shift | hold at the partitions' first flops | +77.9 ps, flat timing of the base top at the fast corner | r18 |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` base 0.67% on VSS (tile-base10), revision 1.101% on VSS, over (tile-rev5); `spectral` base 0.79% on VSS (spectral-base10); the tops have no whole run on the mended RTL | r18 |
+| coverage | 90% of lines and branches | passes at every level (tile-base10, spectral-base10, CI) | r18 |
+| size | about 310,000 cells, 92 SRAMs | 237,353 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 37,986); 92 SRAMs | r18 |
+| sign-off | SIGNOFF PASS at every level, both outlines | base: `obj_tile` PASS (tile-base10, before the RTL mends, so stale for `levels`), `spectral` PASS (spectral-base10), the top not run whole (its timing misses setup); revision: `obj_tile` FAIL on drop (tile-rev5), `spectral` and the top not run whole | r18 |
 
 ## What is closed and what is open
 
-The base outline is **signed off** at every level; the revised outline's
-partitions pass and its top does not. The figures here are from runs r16
-and r17 unless named otherwise.
+Neither outline is signed off on the mended RTL. The figures here are from
+run r18.
 
 Closed:
 
 - The specification with its review table, the reference model, the RTL at
   LANES = 4, the Murphi models, the testbench and its coverage, the flow
-  from synthesis to GDS, the scan shift simulation, the four-state reset
-  check, the revision pin check and the flat timing script.
-- RTL freeze at commit e49a509 (r16).
-- Base outline, every level, on the frozen RTL, each recorded in
-  `runs/signoff.csv`: `SIGNOFF PASS obj_tile-base: 27 passed` (tile-base9),
-  `SIGNOFF PASS spectral-base: 27 passed` (spectral-base8) and
-  `SIGNOFF PASS epie_engine-base: 29 passed` (top-base5: setup +17.8 ps,
-  hold +3.5 ps, drop 1.74% on VDD and 1.45% on VSS, DRC on 725 windows,
-  LVS, `levels`). The r17 flow rebuilds all three base layouts byte for
-  byte.
-- Revised outline, partitions: `SIGNOFF PASS obj_tile-revision: 27 passed`
-  (tile-rev4) and `SIGNOFF PASS spectral-revision: 27 passed` (specrev-4,
-  65.55% utilization), recorded.
-- The revised top's timing: its ports are now repaired one corner at a
-  time (r17), and sign-off's timing run toprev-t6 reads setup +0.5 ps and
-  hold +1.1 ps, where r16's layout missed setup by 8.7 ps.
-- A clean clone of ebc0656 with an empty HOME passes `.ci/run` (exit 0,
-  flow 2,977 s) and rebuilds the three base DEFs byte for byte. The later
-  commits change documents, a picture, the pending list and
-  `runs/signoff.csv`.
+  from synthesis to GDS, the scan shift simulation and scan control check,
+  the four-state reset check, the revision pin check and the flat timing
+  script.
+- The stop requests at the ports (r18): positions accepted before
+  CTRL.RUN is cleared finish, the newest one finishes when RUN is clear or
+  a transfer is requested, and a stopped unload holds its beat until it is
+  taken. Each has a bench run that fails on the earlier RTL.
+- The partitions take `scan_in` with no hold margin outside their pins, as
+  the top gives none, and the flat timing of the base top holds it
+  (+77.9 ps). The func false paths of the scan ports rest on the scan
+  control check.
+- `SIGNOFF PASS spectral-base: 27 passed` (spectral-base10: setup
+  +1.3 ps, hold +7.2 ps, drop 0.79%, 220.7 mW), recorded.
+- `SIGNOFF PASS obj_tile-base: 27 passed` (tile-base10), recorded, but
+  that run's bench used the hub RTL before the mends, and the top's
+  `levels` check takes it as changed since (rtl/pos_sched.sv,
+  rtl/xfer_ctrl.sv), so it must run again before the base top's whole
+  run.
+- SLVT share held to 35% by CI and `make signoff`; coverage and mutants
+  run in CI at every level.
 
 Open:
 
-- The revised top: its whole run toprev-5 ended `SIGNOFF FAIL` with 27
-  checks passed (DRC, LVS, slack +0.46 ps setup and +1.1 ps hold among
-  them). Its drop check passed at 1.80% on VDD and 1.55% on VSS, but
-  without the tiles' power: the power of a hardened block comes from its
-  own run, and the tile's had been removed, so the figure stands for about
-  37% of the block's current and the drop is unmeasured. Clock slew is 82.4 ps at TT
-  against 60 on 108 pins of three corridor leaf nets whose buffers stand
-  at one end of their loads; and `levels` failed because the tile's
-  passing run folder (tile-rev4) had been removed before the top's run.
-  Both are in `signoff/pending`, so the revised outline is not signed off.
-  Its timing margins are thin.
+- Base top: sign-off's timing misses setup by 13.4 ps on `objout_tready`
+  into the unload clock gate's enable (top-base-t1), through a 25 ps hold
+  buffer that the clock tree stage's hold repair put on the port's shared
+  trunk. The fix that r18 points to is an ECO that moves it onto the
+  branches that need it.
+  It has no whole run on the mended RTL: the first whole run of
+  `spectral`'s base (spectral-base9) was killed for memory (19.5 GB) with CI
+  beside it, and the time went to its rerun.
+- Revised outline: the tile's drop is 1.101% on VSS at a tree buffer at a
+  row end (tile-rev5); `spectral` misses hold by 0.9 ps at SS and is at
+  66.14% (specrev-t1); the top misses hold by 3.0 ps at FF on `pos_valid`,
+  whose pin register is clocked 22 ps after the mean (toprev-t7). Neither
+  `spectral`'s revision nor the revised top has a whole run, so the
+  revised top's drop with every partition's power is still unmeasured.
+  Each is in `signoff/pending`.
+- The bench's runs take about 34 s together on a quiet machine, and up to
+  89 s on a loaded one, against the 40 s that sign-off asks for.
 - The flow reads input ports better than sign-off: it picks a port
   reference register clocked about 8 ps earlier, and its extraction puts
   about 15% less load on long wires (r14, r17). Margins in the ports stage
-  stand in for it (5 to 30 ps by level and outline).
-- The placement stage gives every port buffer the first region on VDD,
-  because it walks the buffer's supply pin (r15). The one-line fix changes
-  every level's placement, and with it the signed-off layouts, so it is not
-  made; `spectral`'s revision makes its input buffers at the floorplan
-  instead.
+  stand in for it (5 to 30 ps by level and outline). `spectral` base's
+  flow reads -1.8 ps on `df_data[88]`, where sign-off passes.
 - Mutant survivors: three of the top's four cannot be caught by any bench
   run; `spectral`'s six and the tile's three have no better test yet
   (tb/README.rst).
 - Left in the code as found: the clock tree stage's second choice of taps
   repeats `lead_tap`; the top's `keep_registers` repeats the floorplan's
-  `keep_port_registers`; the RTL repeats a `reset_seen` flag in nine
-  modules. Each change would rerun every level's layout or void the RTL
-  freeze.
+  `keep_port_registers`; the holds stage's delay-cell walk repeats the
+  ports stage's; the RTL repeats a `reset_seen` flag in nine modules.
+- CI: `.ci/run` on a clean clone of 15112bb with an empty HOME ran 4,367 s
+  with one failed step, the base tile's placement hold (-2.4 ps on an SRAM
+  write enable before the clock tree), which is now a pending row
+  (1155382). Its base final DEFs equal the working build's byte for byte.
+  The later commits change documents, `runs/signoff.csv` and the pending
+  list.
 
 ## Building and testing
 
@@ -112,7 +118,7 @@ it a link to a scratch folder before the first build.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, sign-off's lock, design, bench and mutant checks at every level; the flow through detailed routing in the base outline (as far as a level goes) and through placement in the revision, with floorplan checks, early sign-off, router DRC, slack against `signoff/pending`, scan shift and equivalence |
+| `bash .ci/run` | the test command: model self-tests, sign-off's lock, design, bench, coverage and mutant checks at every level; the flow through detailed routing in the base outline (as far as a level goes) and through placement in the revision, with floorplan checks, early sign-off, router DRC, slack against `signoff/pending`, scan shift and equivalence |
 | `make sim TEST=workload` | one bench run in the four-state simulator |
 | `make model-test` | reference model self-tests |
 | `make cases` | regenerate `tests/cases/` from the model |
@@ -121,7 +127,7 @@ it a link to a scratch folder before the first build.
 | `make gds abstract LEVEL=obj_tile OUTLINE=base` | clock tree, routing, ECO, the slow and the fast corner's repairs, final views, GDS and the partition's views |
 | `make doc-images` | the layout pictures in `doc/images/` |
 | `make port-latency LEVEL=epie_engine OUTLINE=base` | mean clock arrival at the registers, slow and fast corner |
-| `make flat-timing OUTLINE=base CORNER=slow` | setup across the hierarchy (`CORNER=fast`: hold), from every level's final netlist and parasitics |
+| `make flat-timing OUTLINE=base CORNER=slow` | setup across the hierarchy (`CORNER=fast`: hold, `MODE=shift`: the scan mode, with the scan inputs' hold), from every level's final netlist and parasitics |
 | `make signoff` | every level from a clean checkout, with sign-off |
 
 ## Where things are
