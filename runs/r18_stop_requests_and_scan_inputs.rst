@@ -168,8 +168,13 @@ and not tile-base10::
 
     fail obj_tile: build/signoff/tile-base10/report.json says PASS, but changed since: rtl/pos_sched.sv, rtl/xfer_ctrl.sv
 
-A partition's run counts the whole bench's RTL, so both tile runs must be
-made again on the mended RTL before a top's whole run.
+A partition's run counts the whole bench's RTL. tile-base11, whole
+(``--record``), alone on a checkout of 3966134, on the same layout::
+
+    SIGNOFF PASS obj_tile-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with the same figures as tile-base10, and the top's ``levels`` check then
+passes both base partitions (top-base-levels2). tile-rev5 is still stale.
 
 Timing alone (``--only slack`` or ``slack,clocks``):
 
@@ -216,8 +221,8 @@ and pass.
 Not run, and open
 =================
 
-- The tile's runs (tile-base10, tile-rev5) predate the RTL mends and must
-  run again for the tops' ``levels`` check.
+- tile-rev5 predates the RTL mends and must run again for the revised
+  top's ``levels`` check.
 - ``spectral``'s revision has no whole run. Its hold misses by 0.9 ps at
   SS and its routed utilization is 66.14% against 66%.
 - Neither top has a whole run, so the revised top's drop with every

@@ -22,8 +22,8 @@ run named there. The RTL is that of commit a14dfe6.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.4 ps (tile-base10), revision +8.2 ps (tile-rev5); `spectral` base +1.3 ps (spectral-base10), revision +12.1 ps (specrev-t1); top base -13.4 ps on `objout_tready` (top-base-t1), revision passes (toprev-t7) | r18 |
-| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` +10.3 ps (tile-base10, tile-rev5); `spectral` base +7.2 ps, revision -0.9 ps at SS; top base passes (top-base-t1), revision -3.0 ps at FF on `pos_valid` (toprev-t7) | r18 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.4 ps (tile-base11), revision +8.2 ps (tile-rev5); `spectral` base +1.3 ps (spectral-base10), revision +12.1 ps (specrev-t1); top base -13.4 ps on `objout_tready` (top-base-t1), revision passes (toprev-t7) | r18 |
+| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` +10.3 ps (tile-base11, tile-rev5); `spectral` base +7.2 ps, revision -0.9 ps at SS; top base passes (top-base-t1), revision -3.0 ps at FF on `pos_valid` (toprev-t7) | r18 |
 | throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain` |
 | utilization, base outline | 60% a partition | routed: `obj_tile` 55.4% (macro-limited), `spectral` 59.9% | r18 |
@@ -32,10 +32,10 @@ run named there. The RTL is that of commit a14dfe6.
 | SLVT share | <= 35% of cells, checked by CI and `make signoff` | routed: `obj_tile` 32.3% (base), 32.9% (revision); `spectral` 32.7%, 33.0%; top 32.9%, 24.5% | r18 |
 | scan chains | <= 2,500 flops | tile 1,505; shift simulation and the scan control check pass on every chain of the routed tile, `spectral` and top (33 chains) | CI |
 | scan inputs in shift | hold at the partitions' first flops | +77.9 ps, flat timing of the base top at the fast corner | r18 |
-| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` base 0.67% on VSS (tile-base10), revision 1.101% on VSS, over (tile-rev5); `spectral` base 0.79% on VSS (spectral-base10); the tops have no whole run on the mended RTL | r18 |
-| coverage | 90% of lines and branches | passes at every level (tile-base10, spectral-base10, CI) | r18 |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` base 0.67% on VSS (tile-base10, same layout), revision 1.101% on VSS, over (tile-rev5); `spectral` base 0.79% on VSS (spectral-base10); the tops have no whole run on the mended RTL | r18 |
+| coverage | 90% of lines and branches | passes at every level (tile-base11, spectral-base10, CI) | r18 |
 | size | about 310,000 cells, 92 SRAMs | 237,353 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 37,986); 92 SRAMs | r18 |
-| sign-off | SIGNOFF PASS at every level, both outlines | base: `obj_tile` PASS (tile-base10, before the RTL mends, so stale for `levels`), `spectral` PASS (spectral-base10), the top not run whole (its timing misses setup); revision: `obj_tile` FAIL on drop (tile-rev5), `spectral` and the top not run whole | r18 |
+| sign-off | SIGNOFF PASS at every level, both outlines | base: `obj_tile` PASS (tile-base11), `spectral` PASS (spectral-base10), the top not run whole (its timing misses setup); revision: `obj_tile` FAIL on drop (tile-rev5), `spectral` and the top not run whole | r18 |
 
 ## What is closed and what is open
 
@@ -59,11 +59,10 @@ Closed:
   control check.
 - `SIGNOFF PASS spectral-base: 27 passed` (spectral-base10: setup
   +1.3 ps, hold +7.2 ps, drop 0.79%, 220.7 mW), recorded.
-- `SIGNOFF PASS obj_tile-base: 27 passed` (tile-base10), recorded, but
-  that run's bench used the hub RTL before the mends, and the top's
-  `levels` check takes it as changed since (rtl/pos_sched.sv,
-  rtl/xfer_ctrl.sv), so it must run again before the base top's whole
-  run.
+- `SIGNOFF PASS obj_tile-base: 27 passed` (tile-base11, on the mended
+  RTL; the earlier tile-base10 had run before the mends, and the top's
+  `levels` check took it as changed since). With spectral-base10, both base
+  partitions pass the top's `levels` check (run alone).
 - SLVT share held to 35% by CI and `make signoff`; coverage and mutants
   run in CI at every level.
 
