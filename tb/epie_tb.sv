@@ -1298,11 +1298,17 @@ module epie_tb;
     compare_words(1'b1, ProbeBeats, "probe after the stopped unload");
   endtask
 
-  task automatic step_run_clear_inflight(input int first, input int count);
-    phase = "RUN cleared with positions in flight";
+  // Positions and their frames taken, then long enough for every position
+  // but the newest to be written
+  task automatic positions_in_flight(input int first, input int count);
     send_range(first, count);
     wait_range_taken(count);
     repeat (StopWait) @(negedge clk);
+  endtask
+
+  task automatic step_run_clear_inflight(input int first, input int count);
+    phase = "RUN cleared with positions in flight";
+    positions_in_flight(first, count);
     reg_write(RegCtrl, 32'h0);
     wait_written(done_base + count, WriteLimit, "CTRL.RUN was cleared");
     done_base += count;
@@ -1312,9 +1318,7 @@ module epie_tb;
   task automatic step_load_inflight(input int first, input int count);
     phase = "probe load requested with positions in flight";
     read_words("probe_init.hex", ProbeBeats, 1'b0);
-    send_range(first, count);
-    wait_range_taken(count);
-    repeat (StopWait) @(negedge clk);
+    positions_in_flight(first, count);
     unload_received = 0;
     load_start(1'b1, ProbeBeats);
     wait_written(done_base + count, WriteLimit, "CTRL.LOAD was set", 1'b1);
@@ -1324,9 +1328,7 @@ module epie_tb;
 
   task automatic step_unload_inflight(input int first, input int count);
     phase = "probe unload requested with positions in flight";
-    send_range(first, count);
-    wait_range_taken(count);
-    repeat (StopWait) @(negedge clk);
+    positions_in_flight(first, count);
     load_accepted = 0;
     unload_start(1'b1, ProbeBeats);
     wait_written(done_base + count, WriteLimit, "CTRL.UNLOAD was set", 1'b1);
