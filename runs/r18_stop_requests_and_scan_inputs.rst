@@ -218,6 +218,10 @@ final DEFs are byte for byte those of the working build (tile 56e947c4,
 equivalence, which that chain did not reach, were run on the working build
 and pass.
 
+After the base tile's placement row and a bench change that gave the
+three stop steps one shared task, ``.ci/run`` on a clean clone of b397446
+with an empty HOME passed: exit 0, 3,320 s, no failed step.
+
 Not run, and open
 =================
 

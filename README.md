@@ -97,12 +97,9 @@ Open:
   repeats `lead_tap`; the top's `keep_registers` repeats the floorplan's
   `keep_port_registers`; the holds stage's delay-cell walk repeats the
   ports stage's; the RTL repeats a `reset_seen` flag in nine modules.
-- CI: `.ci/run` on a clean clone of 15112bb with an empty HOME ran 4,367 s
-  with one failed step, the base tile's placement hold (-2.4 ps on an SRAM
-  write enable before the clock tree), which is now a pending row
-  (1155382). Its base final DEFs equal the working build's byte for byte.
-  The later commits change documents, `runs/signoff.csv` and the pending
-  list.
+- CI: `.ci/run` on a clean clone of b397446 with an empty HOME passes
+  (exit 0, 3,320 s, no failed step). The later commits change documents
+  only.
 
 ## Building and testing
 
