@@ -1,7 +1,8 @@
 # Fill, extraction and the level's final views
 
 source flow/setup.tcl
-open_stage holds
+set ::clock_tree_built 1
+open_stage $::env(FINAL_FROM)
 
 # Every free site gets a filler, as the deck wants full rows. A gap takes
 # a filler of its neighbours' threshold, so each has its own set.

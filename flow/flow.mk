@@ -106,6 +106,18 @@ CLOCK_BUFFER_SPREAD_epie_engine_revision := 1
 # Leaf buffers of the hub registers held in the corridor stand among them
 # (flow/cts.tcl), where legalization had left three 27 to 44 um off
 CLOCK_LEAF_CENTRE_epie_engine_revision := 15
+# The base top too: its sign-off read 84 ps of clock slew at TT on 165
+# hub register clock pins, against 60 (timing run top-base-t3)
+CLOCK_LEAF_CENTRE_epie_engine_base := 15
+# Timing patch after the holds stage (flow/patch.tcl): clock gates whose
+# enable path loses the hold repair's buffers, and a setup margin to which
+# cells are sized up. The base top's unload gate missed setup by 13.4 ps
+# behind a hold buffer on objout_tready's trunk, and four objin_tdata
+# inputs by up to 9.3 ps on BUFx2 port buffers driving 24 fF (timing run
+# top-base-t1), where this flow read them met: sign-off reads the top's
+# inputs about 14 ps worse.
+PATCH_GATES_epie_engine_base := u_xfer.u_out_gate.u_icg
+PATCH_SETUP_MARGIN_epie_engine_base := 15
 # The top's nets at the tiles' pins, and its core reset, run along the
 # corridor. They keep to M4 and up, so that each long run takes M4 or M6.
 CORRIDOR_LAYERS_epie_engine := M4-M7
@@ -134,6 +146,8 @@ export PORT_REGISTER_LEAD := $(PORT_REGISTER_LEAD_$(LEVEL))
 export PORT_REGISTER_INPUTS := $(PORT_REGISTER_INPUTS_$(LEVEL))
 export CLOCK_BUFFER_SPREAD := $(CLOCK_BUFFER_SPREAD_$(LEVEL)_$(OUTLINE))
 export CLOCK_LEAF_CENTRE := $(CLOCK_LEAF_CENTRE_$(LEVEL)_$(OUTLINE))
+export PATCH_GATES := $(PATCH_GATES_$(LEVEL)_$(OUTLINE))
+export PATCH_SETUP_MARGIN := $(PATCH_SETUP_MARGIN_$(LEVEL)_$(OUTLINE))
 DESIGN_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
 export DESIGN_REPAIR_HOOK PLACE_OPTIONS_HOOK
