@@ -118,6 +118,21 @@ CLOCK_LEAF_CENTRE_epie_engine_base := 15
 # inputs about 14 ps worse.
 PATCH_GATES_epie_engine_base := u_xfer.u_out_gate.u_icg
 PATCH_SETUP_MARGIN_epie_engine_base := 15
+# Sign-off read hold at the fast corner about 4 ps worse than the fast
+# corner alone in this flow on objout_tready's paths (-2.2 ps into
+# u_xfer.occupancy[2], timing run top-base-t6), where this stage's hold
+# repair had found no room; a margin of 10 added 248 buffers and still
+# left that end.
+PATCH_HOLD_MARGIN_epie_engine_base := 5
+# Spectral's revision: hold at both corners to 2 ps, as the slow corner's
+# amp_data inputs missed by up to 1.0 ps, and cells sized down to 65.9%
+# where the repairs had left 66.14% against 66%.
+PATCH_HOLD_MARGIN_spectral_revision := 2
+# The revised top: pos_valid missed hold by 3.0 ps at the fast corner into
+# u_position_inlet.pin_valid, the only register on its clock branch
+# (timing run toprev-t7)
+PATCH_HOLD_MARGIN_epie_engine_revision := 5
+PATCH_MAX_UTILIZATION_spectral_revision := 65.9
 # The top's nets at the tiles' pins, and its core reset, run along the
 # corridor. They keep to M4 and up, so that each long run takes M4 or M6.
 CORRIDOR_LAYERS_epie_engine := M4-M7
@@ -148,6 +163,8 @@ export CLOCK_BUFFER_SPREAD := $(CLOCK_BUFFER_SPREAD_$(LEVEL)_$(OUTLINE))
 export CLOCK_LEAF_CENTRE := $(CLOCK_LEAF_CENTRE_$(LEVEL)_$(OUTLINE))
 export PATCH_GATES := $(PATCH_GATES_$(LEVEL)_$(OUTLINE))
 export PATCH_SETUP_MARGIN := $(PATCH_SETUP_MARGIN_$(LEVEL)_$(OUTLINE))
+export PATCH_HOLD_MARGIN := $(PATCH_HOLD_MARGIN_$(LEVEL)_$(OUTLINE))
+export PATCH_MAX_UTILIZATION := $(PATCH_MAX_UTILIZATION_$(LEVEL)_$(OUTLINE))
 DESIGN_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
 export DESIGN_REPAIR_HOOK PLACE_OPTIONS_HOOK

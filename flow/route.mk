@@ -4,7 +4,7 @@
 CTS_HOOK ?=
 export CTS_HOOK
 
-.PHONY: cts route droute eco ports holds patch final gds
+.PHONY: cts route droute eco ports holds patch final final-from gds
 
 cts: $(STAGE_DIR)/cts.odb
 route: $(STAGE_DIR)/route.odb
@@ -40,14 +40,18 @@ $(STAGE_DIR)/holds.inputs $(STAGE_DIR)/holds.odb: export STAGE_CORNERS = fast
 $(STAGE_DIR)/holds.inputs: $(STAGE_DIR)/ports.odb $(SDC_FILE) $(COMMON_INPUTS) flow/holds.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR HOLD_RECOVERY_MARGIN)
 
-# A level that names clock gates or a setup margin for it gets a timing
+# A level that names clock gates, margins or a utilization for it gets a timing
 # patch (flow/patch.tcl) between the holds stage and the final one, with
 # both corners loaded, as in the ECO.
-FINAL_FROM := $(if $(PATCH_GATES)$(PATCH_SETUP_MARGIN),patch,holds)
+FINAL_FROM := $(if $(PATCH_GATES)$(PATCH_SETUP_MARGIN)$(PATCH_HOLD_MARGIN)$(PATCH_MAX_UTILIZATION),patch,holds)
 export FINAL_FROM
 $(STAGE_DIR)/patch.inputs $(STAGE_DIR)/patch.odb: export STAGE_CORNERS = slow fast
 $(STAGE_DIR)/patch.inputs: $(STAGE_DIR)/holds.odb $(SDC_FILE) $(COMMON_INPUTS) flow/patch.tcl FORCE
-	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS PATCH_GATES PATCH_SETUP_MARGIN)
+	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS PATCH_GATES PATCH_SETUP_MARGIN PATCH_HOLD_MARGIN PATCH_MAX_UTILIZATION PORT_SETUP_MARGIN)
+
+# The stage that the final one reads, for CI
+final-from:
+	@echo $(FINAL_FROM)
 
 $(STAGE_DIR)/final.inputs $(STAGE_DIR)/final.odb: export STAGE_CORNERS = slow
 $(STAGE_DIR)/final.inputs: $(STAGE_DIR)/$(FINAL_FROM).odb $(SDC_FILE) $(COMMON_INPUTS) flow/final.tcl FORCE

@@ -62,14 +62,28 @@ stage_slack() {
 # The router's violations after the ECO and the single-corner repairs,
 # counted from the last report
 router_drc() {
-  local level=$1 outline=$2
-  local report=build/$level/$outline/holds_drc.rpt
+  local level=$1 outline=$2 stage=${3:-holds}
+  local report=build/$level/$outline/${stage}_drc.rpt
   [[ -f $report ]] || { echo "no report $report"; return 1; }
   local count
   count=$(grep -c "violation type" "$report")
   note="$count violations"
   [[ $count -eq 0 ]] && return 0
   pending "$level" "$outline" eco drc && note+=" (pending)"
+}
+
+# The router's violations after a level's timing patch, where it has one
+patch_drc() {
+  local level=$1 outline=$2
+  shift 2
+  local from
+  from=$(make -s --no-print-directory final-from "$@") || return 1
+  if [[ $from == holds ]]; then
+    note="no patch stage"
+    return 0
+  fi
+  [[ $from == patch ]] || { echo "unknown stage before final: $from"; return 1; }
+  router_drc "$level" "$outline" patch
 }
 
 # Global and detailed routing, the ECO included. A level whose global
@@ -158,6 +172,7 @@ chain() {
   [[ $unrouted == 0 ]] || return 0
   step "drc-$id" router_drc $level $outline &&
   step "final-$id" make final gds $make_options &&
+  step "drc-patch-$id" patch_drc $level $outline $make_options &&
   step "slack-final-$id" stage_slack $level $outline final &&
   step "slack-holds-$id" stage_slack $level $outline holds &&
   step "scan-shift-$id" scan_shift $level $outline &&
