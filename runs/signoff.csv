@@ -50,18 +50,18 @@ obj_tile-base,wire_length_um,603938
 obj_tile-revision,bench_cycles_per_position,4096
 obj_tile-revision,bench_lanes,4
 obj_tile-revision,bench_release_cycles,13
-obj_tile-revision,cell_area_um2,4570.2
+obj_tile-revision,cell_area_um2,4439.86
 obj_tile-revision,core_area_um2,44383.6
 obj_tile-revision,die_area_um2,44424
 obj_tile-revision,excepted_endpoints,6
 obj_tile-revision,exceptions,3
-obj_tile-revision,hold_slack_ns,0.010335
+obj_tile-revision,hold_slack_ns,0.006369
 obj_tile-revision,period_ns,0.7407
-obj_tile-revision,power_mw,121.902
-obj_tile-revision,setup_slack_ns,0.008169
+obj_tile-revision,power_mw,121.178
+obj_tile-revision,setup_slack_ns,0.004588
 obj_tile-revision,synth_cells,25401
 obj_tile-revision,timed_endpoints,22632
-obj_tile-revision,wire_length_um,635425
+obj_tile-revision,wire_length_um,645233
 spectral-base,bench_cycles_per_position,4096
 spectral-base,bench_lanes,4
 spectral-base,bench_release_cycles,13
