@@ -217,7 +217,7 @@ proc own_enable_driver {pin} {
     }
     [$copy findITerm [[$iterm getMTerm] getName]] connect $source
   }
-  set output [odb::dbNet_create $block [$driver getName]_enable]
+  set output [odb::dbNet_create $block [$driver getName]_enable_y]
   foreach iterm [$driver getITerms] {
     if {[$iterm isOutputSignal]} { [$copy findITerm [[$iterm getMTerm] getName]] connect $output }
   }
@@ -283,25 +283,40 @@ proc slow_port_paths {hold_margin setup_floor} {
   puts "patch: $changed cells changed on input port paths under $hold_margin ps of hold"
 }
 
-# Ends that still miss hold by the margin get a buffer of their own ahead
-# of the pin, the fastest of a plain buffer and the delay cells with which
-# the end holds by the target while its setup slack stays above the floor
+# Ends that still miss hold by the margin get a buffer on the hold path,
+# ahead of the input pin of that path with the most setup slack through
+# it: the fastest of a plain buffer and the delay cells with which the end
+# holds by the target while setup through that pin stays above the floor
 # (the setup margin of this stage, where the level sets one). At the base
 # top the repair left u_xfer.occupancy[2] at 1.9 ps in this stage's view,
-# with 34 ps of setup slack at the slow corner, and sign-off read -2.2 ps.
+# and sign-off read -2.2 ps; a buffer at its D pin took 32 ps of the 34 ps
+# of setup slack there, while the hold path joins the setup path only at
+# the last three gates.
 proc pad_hold_ends {margin target setup_floor} {
   set padded 0
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
     if {[get_property $end is_port]} continue
     set before [get_property $end slack_min]
-    set buffer [insert_buffer -net [get_full_name [get_nets -of_objects $end]] -load_pins $end \
-      -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_end]
-    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $end] -filter "direction == output"]]
+    set pin ""
+    set most ""
+    foreach point [get_property $path points] {
+      set candidate [get_property $point pin]
+      if {[get_property $candidate is_port] || [get_property $candidate direction] ne "input"} continue
+      set slack [get_property $candidate slack_max]
+      if {[string is double -strict $slack] && ($most eq "" || $slack > $most)} {
+        set most $slack
+        set pin $candidate
+      }
+    }
+    if {$pin eq ""} continue
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+      -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_end
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
     set chosen ""
     foreach candidate {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
       replace_cell $cell [lindex [get_lib_cells */${candidate}_ASAP7_75t_R] 0]
-      if {[get_property $end slack_max] < $setup_floor} break
+      if {[get_property $pin slack_max] < $setup_floor} break
       set chosen ${candidate}_ASAP7_75t_R
       if {[get_property $end slack_min] >= $target} break
     }
@@ -312,8 +327,8 @@ proc pad_hold_ends {margin target setup_floor} {
     }
     replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
     incr padded
-    puts [format "patch: %s ahead of %s, hold %.1f ps (%.1f ps before)" $chosen [get_full_name $end] \
-      [get_property $end slack_min] $before]
+    puts [format "patch: %s ahead of %s for %s, hold %.1f ps (%.1f ps before), setup %.1f ps" $chosen \
+      [get_full_name $pin] [get_full_name $end] [get_property $end slack_min] $before [get_property $pin slack_max]]
   }
   puts "patch: $padded ends padded for hold"
 }
