@@ -2,20 +2,20 @@ name,figure,value
 epie_engine-base,bench_cycles_per_position,4096
 epie_engine-base,bench_lanes,4
 epie_engine-base,bench_release_cycles,13
-epie_engine-base,cell_area_um2,7971.4
+epie_engine-base,cell_area_um2,8367.36
 epie_engine-base,core_area_um2,355476
 epie_engine-base,die_area_um2,355507
 epie_engine-base,excepted_endpoints,720
 epie_engine-base,exceptions,11
-epie_engine-base,hold_slack_ns,0.00346
+epie_engine-base,hold_slack_ns,0.000872
 epie_engine-base,max_delays_ns,44.4257
 epie_engine-base,period_ns,0.7407
 epie_engine-base,position_lane_cycles,16384
-epie_engine-base,power_mw,764.994
-epie_engine-base,setup_slack_ns,0.017801
-epie_engine-base,synth_cells,38132
-epie_engine-base,timed_endpoints,45854
-epie_engine-base,wire_length_um,905209
+epie_engine-base,power_mw,769.39
+epie_engine-base,setup_slack_ns,0.000596
+epie_engine-base,synth_cells,37986
+epie_engine-base,timed_endpoints,45833
+epie_engine-base,wire_length_um,910057
 epie_engine-revision,bench_cycles_per_position,4096
 epie_engine-revision,bench_lanes,4
 epie_engine-revision,bench_release_cycles,13
