@@ -17,6 +17,9 @@ DESIGN_REPAIR_HOOK = $(if $(CORRIDOR_LAYERS),tools/top_design_repair.tcl,tools/d
 # takes its own settings, which also hold the corridor nets to them.
 PLACE_OPTIONS_HOOK = $(if $(CORRIDOR_LAYERS),tools/top_place_options.tcl,tools/place_options.tcl)
 
+# Timing patch: the sizing pass, with the tool's own name for its moves
+PATCH_SIZING_HOOK = tools/patch_sizing.tcl
+
 # Clock tree: the builder's own skew bound
 CTS_HOOK = $(if $(CORRIDOR_LAYERS),tools/top_cts_options.tcl,tools/cts_options.tcl)
 
