@@ -440,7 +440,11 @@ set margin $::env(PATCH_SETUP_MARGIN)
 if {$margin ne ""} {
   # Sizes only, and within each cell's threshold: the level's share of
   # SLVT cells stays where the stages before left it.
-  repair_timing -setup -setup_margin $margin -sequence size -skip_vt_swap
+  if {$::env(PATCH_SIZING_HOOK) ne ""} {
+    source $::env(PATCH_SIZING_HOOK)
+  } else {
+    repair_timing -setup -setup_margin $margin -sequence sizeup -skip_vt_swap
+  }
   size_port_paths $margin 8.0
 }
 # Ends that now miss hold get padding, up to the level's margin

@@ -2,7 +2,8 @@
 #   make final LEVEL=obj_tile OUTLINE=base
 
 CTS_HOOK ?=
-export CTS_HOOK
+PATCH_SIZING_HOOK ?=
+export CTS_HOOK PATCH_SIZING_HOOK
 
 .PHONY: cts route droute eco ports holds patch final final-from gds
 
@@ -46,7 +47,7 @@ $(STAGE_DIR)/holds.inputs: $(STAGE_DIR)/ports.odb $(SDC_FILE) $(COMMON_INPUTS) f
 FINAL_FROM := $(if $(PATCH_GATES)$(PATCH_SETUP_MARGIN)$(PATCH_HOLD_MARGIN)$(PATCH_MAX_UTILIZATION),patch,holds)
 export FINAL_FROM
 $(STAGE_DIR)/patch.inputs $(STAGE_DIR)/patch.odb: export STAGE_CORNERS = slow fast
-$(STAGE_DIR)/patch.inputs: $(STAGE_DIR)/holds.odb $(SDC_FILE) $(COMMON_INPUTS) flow/patch.tcl FORCE
+$(STAGE_DIR)/patch.inputs: $(STAGE_DIR)/holds.odb $(SDC_FILE) $(COMMON_INPUTS) flow/patch.tcl $(PATCH_SIZING_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS PATCH_GATES PATCH_SETUP_MARGIN PATCH_HOLD_MARGIN PATCH_MAX_UTILIZATION PORT_SETUP_MARGIN)
 
 # The stage that the final one reads, for CI
