@@ -461,6 +461,11 @@ slow_port_paths $hold_margin $setup_floor
 pad_hold_ends $hold_margin [expr {$hold_margin + 3}] [expr {$margin ne "" ? $margin : $setup_floor}]
 if {$::env(PATCH_MAX_UTILIZATION) ne ""} {
   recover_area $::env(PATCH_MAX_UTILIZATION) 40.0
+  # Smaller drivers slew more: at spectral's revision the pass left 211
+  # pins over the cells' 320 ps at the slow corner (whole run specrev3,
+  # up to 514 ps), which design-rule repair takes back
+  repair_design_rules
+  puts [format "patch: utilization %.2f%% after design-rule repair" [utilization]]
 }
 route_repairs patch
 puts [format "patch: setup %.1f ps, hold %.1f ps after" [sta::worst_slack -max] [sta::worst_slack -min]]
