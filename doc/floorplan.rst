@@ -163,7 +163,10 @@ Power
 =====
 
 Partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on
-M6. The top adds M7 straps over the whole die and M8 and M9 above. The 3%
+M6. The M5 pairs stand 5.4 um apart from 0.3 um. In the revised tile they
+start at 0.6 um, on the first sites of the three eastern logic columns'
+rows, where a pair from 0.3 um falls 0.1 um short of the rows and the
+ground rail runs 5.3 um from a row's end to its first via. The top adds M7 straps over the whole die and M8 and M9 above. The 3%
 static drop is shared as 1.0% inside a partition and 2.0% at the top,
 because the drops of the two levels add. The top is analysed with each rail
 fed from bumps 50 um apart, each bump feeding 16 um of its M9 strap, and

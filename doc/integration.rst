@@ -21,16 +21,16 @@ published per corner with each release:
 ===========  ========  ==================  ======================
 clock        corner    flow, arrival (ps)  sign-off, arrival (ps)
 ===========  ========  ==================  ======================
-``clk``      slow      904.4               1,014.2
-``clk``      fast      580.3               585.5
-``reg_clk``  slow      220.0               not read
-``reg_clk``  fast      141.5               not read
+``clk``      slow      887.9               997.6
+``clk``      fast      570.2               576.1
+``reg_clk``  slow      219.9               not read
+``reg_clk``  fast      141.4               not read
 ===========  ========  ==================  ======================
 
 The flow's figures come from ``make port-latency`` on the routed top in the
-base outline (r18). Sign-off's are the clock arrival, with its derate, at
-the register that it takes as the ``clk`` ports' reference, from its timing
-run top-base-t1 on the same layout; that run's reports give no
+base outline (r19). Sign-off's are the clock arrival, with its derate, at
+the register that it takes as the ``clk`` ports' reference, from its whole
+run top-base6 on the same layout; that run's reports give no
 ``reg_clk`` port path. Sign-off extracts the top with OpenROAD's
 extractor, which gives the top's long clock nets more capacitance than the
 flow's, so its arrivals come later. A neighbour should take sign-off's
@@ -61,7 +61,7 @@ follow the reset pins. In shift, ``scan_in`` may change at the engine's
 mean clock arrival, the reference of the stream ports, and no earlier: the
 partitions take their scan inputs with no hold margin outside their pins,
 and the flat timing of the base top holds each chain's first flop by
-77.9 ps from there at the fast corner (r18).
+83.9 ps from there at the fast corner (r19).
 
 Power
 =====

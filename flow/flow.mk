@@ -132,6 +132,11 @@ PATCH_HOLD_MARGIN_spectral_revision := 2
 # u_position_inlet.pin_valid, the only register on its clock branch
 # (timing run toprev-t7)
 PATCH_HOLD_MARGIN_epie_engine_revision := 5
+# Laid out again on spectral's slew-repaired views, the revised top came
+# out of its stages with objin_tdata inputs 25 ps short at the slow corner,
+# behind BUFx2 port buffers on long wires; its ports are sized to the
+# same 30 ps as in its ports stage
+PATCH_SETUP_MARGIN_epie_engine_revision := 30
 PATCH_MAX_UTILIZATION_spectral_revision := 65.9
 # The top's nets at the tiles' pins, and its core reset, run along the
 # corridor. They keep to M4 and up, so that each long run takes M4 or M6.
