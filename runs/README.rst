@@ -61,6 +61,10 @@ r18     spectral     base      final      -1.8      -1.8       0          0     
 r18     spectral     revision  final      0         0          -1.6       0         0      16,202       116,989
 r18     epie_engine  base      final      0         0          0          0         0      8,525        53,181
 r18     epie_engine  revision  final      0         0          0          0         0      7,864        53,154
+r19     obj_tile     revision  final      0         0          0          0         0      4,440        36,315
+r19     spectral     revision  final      0         0          0          0         0      16,021       117,005
+r19     epie_engine  base      final      0         0          0          0         0      8,367        53,138
+r19     epie_engine  revision  final      0         0          0          0         0      8,407        52,005
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the
@@ -92,4 +96,5 @@ r15   ``r15_amplitude_slice_and_port_clocks.rst``  amplitude slice in the hub; t
 r16   ``r16_unload_gate_and_rtl_freeze.rst``       unload clock gate; RTL freeze at e49a509; the revised top's clock buffers apart; spectral's revision under 66%
 r17   ``r17_top_signoff_and_revised_ports.rst``    the base top signed off; the revised top's ports repaired one corner at a time
 r18   ``r18_stop_requests_and_scan_inputs.rst``    stop requests mended at the ports; partitions' scan inputs held; every layout rebuilt
+r19   ``r19_patch_stage_and_revised_outline.rst``  timing patch stage after the holds stage; the base top's timing and clocks closed; the revised tile's drop, spectral's hold and utilization closed
 ====  ===========================================  ============================================================

@@ -80,15 +80,15 @@ spectral-base,wire_length_um,1.17564e+06
 spectral-revision,bench_cycles_per_position,4096
 spectral-revision,bench_lanes,4
 spectral-revision,bench_release_cycles,13
-spectral-revision,cell_area_um2,15754.4
+spectral-revision,cell_area_um2,16020.7
 spectral-revision,core_area_um2,75903.5
 spectral-revision,die_area_um2,75965
-spectral-revision,excepted_endpoints,0
-spectral-revision,exceptions,1
-spectral-revision,hold_slack_ns,0.002074
+spectral-revision,excepted_endpoints,26
+spectral-revision,exceptions,3
+spectral-revision,hold_slack_ns,0.001795
 spectral-revision,period_ns,0.7407
-spectral-revision,power_mw,218.641
-spectral-revision,setup_slack_ns,0.004802
+spectral-revision,power_mw,219.96
+spectral-revision,setup_slack_ns,0.011383
 spectral-revision,synth_cells,97763
-spectral-revision,timed_endpoints,79194
-spectral-revision,wire_length_um,1.20546e+06
+spectral-revision,timed_endpoints,79168
+spectral-revision,wire_length_um,1.16958e+06

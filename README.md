@@ -13,34 +13,34 @@ partitions and one `spectral` partition, with 92 SRAM macros.
 
 ## Targets and results
 
-Figures come from run r18 (commits 4046a5f to the commit that adds
-`runs/r18_stop_requests_and_scan_inputs.rst`), in which the RTL's stop
-requests were mended and every level and outline was laid out again,
-unless the last column names another run. A figure from the flow is the
-flow's own extraction; a sign-off figure is from the `signoff` command's
-run named there. The RTL is that of commit a14dfe6.
+Figures come from run r19 (commits 8582ecd to the commit that adds
+`runs/r19_patch_stage_and_revised_outline.rst`), in which a timing patch
+stage closed the base top and the revised `spectral`, and the revised
+tile's grid was mended; the base partitions' layouts are those of r18,
+unchanged. A figure from the flow is the flow's own extraction; a sign-off
+figure is from the `signoff` command's run named there. The RTL is that of
+commit a14dfe6.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.4 ps (tile-base11), revision +8.2 ps (tile-rev5); `spectral` base +1.3 ps (spectral-base10), revision +12.1 ps (specrev-t1); top base -13.4 ps on `objout_tready` (top-base-t1), revision passes (toprev-t7) | r18 |
-| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` +10.3 ps (tile-base11, tile-rev5); `spectral` base +7.2 ps, revision -0.9 ps at SS; top base passes (top-base-t1), revision -3.0 ps at FF on `pos_valid` (toprev-t7) | r18 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.4 ps (tile-base11), revision +4.6 ps (tile-rev7); `spectral` base +1.3 ps (spectral-base10), revision +11.4 ps (specrev4); top base +0.6 ps (top-base6), revision -1.9 ps on `objout_tready` (toprev-t9) | r18, r19 |
+| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` base +10.3 ps, revision +6.4 ps; `spectral` base +7.2 ps, revision +1.8 ps; top base +0.9 ps, revision +2.4 ps (same runs) | r18, r19 |
 | throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain` |
 | utilization, base outline | 60% a partition | routed: `obj_tile` 55.4% (macro-limited), `spectral` 59.9% | r18 |
-| utilization, revised outline | <= 66% | routed: `obj_tile` 61.3%; `spectral` 66.14%, over | r18 |
+| utilization, revised outline | <= 66% | routed: `obj_tile` 61.0%; `spectral` 65.90% | r19 |
 | channels between partitions | <= 12 um | 12 um | floorplan check |
-| SLVT share | <= 35% of cells, checked by CI and `make signoff` | routed: `obj_tile` 32.3% (base), 32.9% (revision); `spectral` 32.7%, 33.0%; top 32.9%, 24.5% | r18 |
+| SLVT share | <= 35% of cells, checked by CI and `make signoff` | routed: `obj_tile` 32.3% (base), 32.1% (revision); `spectral` 32.7%, 33.0%; top 25.6%, 32.6% | r18, r19 |
 | scan chains | <= 2,500 flops | tile 1,505; shift simulation and the scan control check pass on every chain of the routed tile, `spectral` and top (33 chains) | CI |
-| scan inputs in shift | hold at the partitions' first flops | +77.9 ps, flat timing of the base top at the fast corner | r18 |
-| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` base 0.67% on VSS (tile-base10, same layout), revision 1.101% on VSS, over (tile-rev5); `spectral` base 0.79% on VSS (spectral-base10); the tops have no whole run on the mended RTL | r18 |
-| coverage | 90% of lines and branches | passes at every level (tile-base11, spectral-base10, CI) | r18 |
+| scan inputs in shift | hold at the partitions' first flops | +83.9 ps, flat timing of the base top at the fast corner | r19 |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` base 0.67% on VSS (tile-base11), revision 0.95% on VDD (tile-rev7); `spectral` base 0.79% on VSS (spectral-base10), revision 0.79% on VDD (specrev4); top base 1.90% on VDD (top-base6, with both base partitions' power); the revised top's is unmeasured (no whole run on the r19 layouts) | r18, r19 |
+| coverage | 90% of lines and branches | passes at every level (tile-base11, spectral-base10, top-base6, tile-rev7, specrev4, CI) | r18, r19 |
 | size | about 310,000 cells, 92 SRAMs | 237,353 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 37,986); 92 SRAMs | r18 |
-| sign-off | SIGNOFF PASS at every level, both outlines | base: `obj_tile` PASS (tile-base11), `spectral` PASS (spectral-base10), the top not run whole (its timing misses setup); revision: `obj_tile` FAIL on drop (tile-rev5), `spectral` and the top not run whole | r18 |
+| sign-off | SIGNOFF PASS at every level, both outlines | base: `obj_tile` PASS (tile-base11), `spectral` PASS (spectral-base10), top PASS (top-base6); revision: `obj_tile` PASS (tile-rev7), `spectral` PASS (specrev4), top not run whole (its timing misses setup by 1.9 ps, toprev-t9) | r18, r19 |
 
 ## What is closed and what is open
 
-Neither outline is signed off on the mended RTL. The figures here are from
-run r18.
+The base outline is signed off at every level on the RTL of a14dfe6. The revised outline's partitions are signed off; the revised top is not. The figures here are from runs r18 and r19.
 
 Closed:
 
@@ -55,51 +55,59 @@ Closed:
   taken. Each has a bench run that fails on the earlier RTL.
 - The partitions take `scan_in` with no hold margin outside their pins, as
   the top gives none, and the flat timing of the base top holds it
-  (+77.9 ps). The func false paths of the scan ports rest on the scan
+  (+83.9 ps). The func false paths of the scan ports rest on the scan
   control check.
-- `SIGNOFF PASS spectral-base: 27 passed` (spectral-base10: setup
-  +1.3 ps, hold +7.2 ps, drop 0.79%, 220.7 mW), recorded.
-- `SIGNOFF PASS obj_tile-base: 27 passed` (tile-base11, on the mended
-  RTL; the earlier tile-base10 had run before the mends, and the top's
-  `levels` check took it as changed since). With spectral-base10, both base
-  partitions pass the top's `levels` check (run alone).
+- Base outline: `SIGNOFF PASS epie_engine-base: 29 passed` (top-base6:
+  setup +0.6 ps, hold +0.9 ps, drop 1.90% on VDD and 1.48% on VSS with
+  both base partitions' power, 769.4 mW), over `SIGNOFF PASS
+  obj_tile-base: 27 passed` (tile-base11) and `SIGNOFF PASS spectral-base:
+  27 passed` (spectral-base10), which its `levels` check took. A timing
+  patch stage after the holds stage closed the top (r19): the unload
+  clock gate's enable has its own driver, port paths are sized, and hold
+  is padded where the repair found no room; the hub's clock leaf buffers
+  stand in their registers' region (clock slew 84 ps before, 53.5 ps
+  after).
+- Revised outline: `SIGNOFF PASS obj_tile-revision: 27 passed`
+  (tile-rev7: drop 0.95% on VDD and 0.69% on VSS, after the M5 pairs moved
+  onto the rows' first sites), and `SIGNOFF PASS spectral-revision: 27
+  passed` (specrev4: setup +11.4 ps, hold +1.8 ps, drop 0.79% on VDD,
+  220.0 mW, 65.90% routed), closed by the patch stage's hold repair at
+  both corners and its area and design-rule passes.
 - SLVT share held to 35% by CI and `make signoff`; coverage and mutants
   run in CI at every level.
 
 Open:
 
-- Base top: sign-off's timing misses setup by 13.4 ps on `objout_tready`
-  into the unload clock gate's enable (top-base-t1), through a 25 ps hold
-  buffer that the clock tree stage's hold repair put on the port's shared
-  trunk. The fix that r18 points to is an ECO that moves it onto the
-  branches that need it.
-  It has no whole run on the mended RTL: the first whole run of
-  `spectral`'s base (spectral-base9) was killed for memory (19.5 GB) with CI
-  beside it, and the time went to its rerun.
-- Revised outline: the tile's drop is 1.101% on VSS at a tree buffer at a
-  row end (tile-rev5); `spectral` misses hold by 0.9 ps at SS and is at
-  66.14% (specrev-t1); the top misses hold by 3.0 ps at FF on `pos_valid`,
-  whose pin register is clocked 22 ps after the mean (toprev-t7). Neither
-  `spectral`'s revision nor the revised top has a whole run, so the
-  revised top's drop with every partition's power is still unmeasured.
-  Each is in `signoff/pending`.
-- The bench's runs take about 34 s together on a quiet machine, and up to
-  89 s on a loaded one, against the 40 s that sign-off asks for.
+- The revised top: laid out on the r19 partitions, sign-off's timing
+  misses setup by 1.9 ps on `objout_tready` into `u_xfer.occupancy[1]`,
+  whose path carries four hold buffers that its hold at the fast corner
+  needs (+2.4 ps there, toprev-t9), and its clock slew at TT is 60.9 ps
+  against 60 on six hub register clock pins. It has no whole run on these
+  layouts, so its `levels` check and its drop with every partition's
+  power are not measured (`signoff/pending`).
+- The bench's runs take 82 s together under sign-off's load, against the
+  40 s that sign-off asks for (top-base6), and about 34 s on a quiet
+  machine.
 - The flow reads input ports better than sign-off: it picks a port
-  reference register clocked about 8 ps earlier, and its extraction puts
-  about 15% less load on long wires (r14, r17). Margins in the ports stage
-  stand in for it (5 to 30 ps by level and outline). `spectral` base's
-  flow reads -1.8 ps on `df_data[88]`, where sign-off passes.
+  reference register clocked earlier, and its extraction puts about 15%
+  less load on long wires (r14, r17). Margins in the ports and patch
+  stages stand in for it (r19 names them). `spectral` base's flow reads
+  -1.8 ps on `df_data[88]`, where sign-off passes. The base top passes
+  sign-off by 0.6 ps of setup and 0.9 ps of hold, and the revised tile's
+  drop on VDD is 0.95% against 1%.
 - Mutant survivors: three of the top's four cannot be caught by any bench
   run; `spectral`'s six and the tile's three have no better test yet
   (tb/README.rst).
 - Left in the code as found: the clock tree stage's second choice of taps
   repeats `lead_tap`; the top's `keep_registers` repeats the floorplan's
   `keep_port_registers`; the holds stage's delay-cell walk repeats the
-  ports stage's; the RTL repeats a `reset_seen` flag in nine modules.
-- CI: `.ci/run` on a clean clone of b397446 with an empty HOME passes
-  (exit 0, 3,320 s, no failed step). The later commits change documents
-  only.
+  ports stage's, and the patch stage's port path walks repeat it again;
+  the RTL repeats a `reset_seen` flag in nine modules.
+- CI: `.ci/run` was not run on a clean clone of the r19 commits in this
+  session (it last passed on b397446, r18). Its new steps were run in the
+  working build: the base top's patch and final stages rebuild the
+  signed-off layout exactly, and its final netlist passes the equivalence
+  check (EQUIVALENT) and the scan shift of all 33 chains.
 
 ## Building and testing
 
@@ -120,7 +128,7 @@ it a link to a scratch folder before the first build.
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make model` | Murphi models of the scheduler (not in CI) |
 | `make place LEVEL=obj_tile OUTLINE=base` | synthesis and the flow through placement of one level |
-| `make gds abstract LEVEL=obj_tile OUTLINE=base` | clock tree, routing, ECO, the slow and the fast corner's repairs, final views, GDS and the partition's views |
+| `make gds abstract LEVEL=obj_tile OUTLINE=base` | clock tree, routing, ECO, the slow and the fast corner's repairs, a level's timing patch, final views, GDS and the partition's views |
 | `make doc-images` | the layout pictures in `doc/images/` |
 | `make port-latency LEVEL=epie_engine OUTLINE=base` | mean clock arrival at the registers, slow and fast corner |
 | `make flat-timing OUTLINE=base CORNER=slow` | setup across the hierarchy (`CORNER=fast`: hold, `MODE=shift`: the scan mode, with the scan inputs' hold), from every level's final netlist and parasitics |
