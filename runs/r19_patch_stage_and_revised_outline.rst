@@ -169,7 +169,10 @@ the layouts signed off and timed.
 
 CI (``.ci/run`` on a clean clone) was not run on these commits: the whole
 runs took the machine, and a whole run beside CI had run out of memory
-before (r18).
+before (r18). Its new step, ``patch_drc``, which counts the router
+violations of a level's patch stage, has not been run, nor seen to fail on
+a bad report; the two patch reports of the base top and the revised
+``spectral`` hold 0 violations.
 
 Weaknesses found in this run
 ============================

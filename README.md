@@ -104,10 +104,12 @@ Open:
   ports stage's, and the patch stage's port path walks repeat it again;
   the RTL repeats a `reset_seen` flag in nine modules.
 - CI: `.ci/run` was not run on a clean clone of the r19 commits in this
-  session (it last passed on b397446, r18). Its new steps were run in the
-  working build: the base top's patch and final stages rebuild the
-  signed-off layout exactly, and its final netlist passes the equivalence
-  check (EQUIVALENT) and the scan shift of all 33 chains.
+  session (it last passed on b397446, r18). In the working build the base
+  top's patch and final stages rebuild the signed-off layout exactly, and
+  its final netlist passes the equivalence check (EQUIVALENT) and the scan
+  shift of all 33 chains. CI's new step that counts the patch's router
+  violations (`patch_drc` in `scripts/ci_flow.sh`) has not been run, nor
+  seen to fail on a bad report; the reports it reads hold 0 violations.
 
 ## Building and testing
 
