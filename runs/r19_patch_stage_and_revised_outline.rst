@@ -152,6 +152,33 @@ specrev3      stopped after its electrical check failed (211 pins over
 specrev4      **SIGNOFF PASS spectral-revision: 27 passed**: setup +11.4 ps, hold +1.8 ps, drop 0.79% VDD, 220.0 mW
 ============  ==========================================================
 
+Excerpts of the reports:
+
+tile-rev7, whole (``--record``), alone on a checkout of 72f2571::
+
+    PASS  ir           2 of 2 items passed, 2236 s
+    SIGNOFF PASS obj_tile-revision: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+top-base6, whole (``--record``), alone on a checkout of efa729d::
+
+    PASS  slack        42 of 42 items passed, 365 s
+    PASS  clocks       16 of 16 items passed, 1587 s
+    PASS  ir           2 of 2 items passed, 2428 s
+    SIGNOFF PASS epie_engine-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+specrev4, whole (``--record``), on a checkout of 986b4c8, with the
+revised top's layout and toprev-t9 running beside it::
+
+    PASS  slack        36 of 36 items passed, 873 s
+    PASS  ir           2 of 2 items passed, 3310 s
+    SIGNOFF PASS spectral-revision: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+toprev-t9, ``--only slack,clocks``, on the working tree of 986b4c8 with
+the revised top's setup margin of 0b0119e::
+
+    fail setup/func/SS: -0.001932 ns (at least 0), objout_tready to u_xfer.occupancy[1]$_DFF_P_/D; 1 of 22725 endpoints miss
+    fail slew/func/TT: 60.863 ps (at most 60), g_tile[2].dn_data_q[42]$_DFF_P_/CLK; 6 of 10700 pins over
+
 The first whole run of the base top stopped at once: sign-off's netlist
 reader refused a cell and a net that the patch stage had both named
 ``_44135__enable``; the net is now ``_44135__enable_y``.
