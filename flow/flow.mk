@@ -138,6 +138,15 @@ PATCH_HOLD_MARGIN_epie_engine_revision := 5
 # same 30 ps as in its ports stage
 PATCH_SETUP_MARGIN_epie_engine_revision := 30
 PATCH_MAX_UTILIZATION_spectral_revision := 65.9
+# The revised top's port paths may take LVT masters of their buffers and
+# delay cells where the RVT ones leave an end short: u_xfer.occupancy[1]
+# missed setup by 1.9 ps behind an RVT delay cell that its hold at the fast
+# corner did not need whole (timing run toprev-t9)
+PATCH_PORT_THRESHOLDS_epie_engine_revision := L
+# and its leaf buffers further than 5 um from their registers' centre are
+# moved there on the routed layout (flow/patch.tcl): one 10.4 um off gave
+# 60.9 ps of clock slew at TT against 60 (timing run toprev-t9)
+PATCH_LEAF_CENTRE_epie_engine_revision := 5
 # The top's nets at the tiles' pins, and its core reset, run along the
 # corridor. They keep to M4 and up, so that each long run takes M4 or M6.
 CORRIDOR_LAYERS_epie_engine := M4-M7
@@ -170,6 +179,8 @@ export PATCH_GATES := $(PATCH_GATES_$(LEVEL)_$(OUTLINE))
 export PATCH_SETUP_MARGIN := $(PATCH_SETUP_MARGIN_$(LEVEL)_$(OUTLINE))
 export PATCH_HOLD_MARGIN := $(PATCH_HOLD_MARGIN_$(LEVEL)_$(OUTLINE))
 export PATCH_MAX_UTILIZATION := $(PATCH_MAX_UTILIZATION_$(LEVEL)_$(OUTLINE))
+export PATCH_PORT_THRESHOLDS := $(PATCH_PORT_THRESHOLDS_$(LEVEL)_$(OUTLINE))
+export PATCH_LEAF_CENTRE := $(PATCH_LEAF_CENTRE_$(LEVEL)_$(OUTLINE))
 DESIGN_REPAIR_HOOK ?=
 PLACE_OPTIONS_HOOK ?=
 export DESIGN_REPAIR_HOOK PLACE_OPTIONS_HOOK

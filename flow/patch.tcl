@@ -1,5 +1,5 @@
 # Timing patch of a routed level, after the single-corner stages, for a
-# level that sets PATCH_GATES or PATCH_SETUP_MARGIN (flow/flow.mk)
+# level that sets any of the PATCH_ settings in flow/flow.mk
 #
 # Hold repair at the clock tree stage pads a port's shared trunk where that
 # mends the most ends at once. A clock gate that the port enables then
@@ -130,8 +130,12 @@ proc move_hold_delay_off {end} {
 # cell may become a faster one or a plain buffer; a buffer may grow. At
 # the base top, sizing left objin_tdata[59] 6.9 ps short in sign-off
 # behind a BUFx2 on a 13 fF wire and a 45 ps delay cell (timing run
-# top-base-t3).
-proc size_port_paths {setup_margin hold_target} {
+# top-base-t3). Where a level lists faster thresholds (L, then SL), the
+# same masters in those come after the cell's own: at the revised top
+# u_xfer.occupancy[1] missed setup by 1.9 ps in sign-off behind an RVT
+# delay cell of 50 ps, where a smaller cell broke hold and the end held
+# by 7.7 ps at the fast corner (timing run toprev-t9).
+proc size_port_paths {setup_margin hold_target {faster {}}} {
   set delays {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   set buffers {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
   set changed 0
@@ -153,16 +157,21 @@ proc size_port_paths {setup_margin hold_target} {
       } else {
         set candidates [lrange $buffers [expr {[lsearch $buffers $kind] + 1}] end]
       }
+      set masters [lmap candidate $candidates { format %s_ASAP7_75t_%s $candidate $threshold }]
+      foreach other [lrange {R L SL} [expr {[lsearch {R L SL} $threshold] + 1}] end] {
+        if {$other ni $faster} continue
+        foreach candidate [list $kind {*}$candidates] { lappend masters ${candidate}_ASAP7_75t_$other }
+      }
       set output [get_pins [get_full_name $cell]/Y]
       set best_setup [get_property $end slack_max]
       set floor [expr {min($hold_target, [get_property $output slack_min])}]
       set best $master
-      foreach candidate $candidates {
-        replace_cell $cell [get_lib_cells */${candidate}_ASAP7_75t_$threshold]
+      foreach candidate $masters {
+        replace_cell $cell [get_lib_cells */$candidate]
         set setup [get_property $end slack_max]
         if {$setup > $best_setup + 0.1 && [get_property $output slack_min] >= $floor} {
           set best_setup $setup
-          set best ${candidate}_ASAP7_75t_$threshold
+          set best $candidate
           if {$setup >= $setup_margin} break
         }
       }
@@ -429,7 +438,59 @@ proc recover_area {limit margin} {
     $changed [expr {$saved / 1e6}] [expr {$excess / 1e6}] [utilization] $limit]
 }
 
+# Moves the driver of each clock leaf whose registers all stand in one
+# region to its registers' centre, where it stands further away than the
+# limit (um), before the timing passes below see the new arrivals. The
+# clock tree stage does the same at a limit of its own (CLOCK_LEAF_CENTRE);
+# done here, the rest of the routed layout stays as it was. At the revised
+# top a BUFx24 10.4 um from its 40 hub registers' centre, at the east end
+# of their 14 um row, gave the far ones 60.9 ps of clock slew at TT
+# against 60, and the near ones 32 ps (timing run toprev-t9); moved by the
+# clock tree stage at 5 um, 19 leaves moved and the top's stages came out
+# 14 ps short of setup on objout_tready's paths.
+proc centre_leaf_drivers {limit} {
+  set block [ord::get_db_block]
+  set limit [expr {round($limit * 1000)}]
+  set moved 0
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver ""
+    set groups {}
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+        continue
+      }
+      set inst [$pin getInst]
+      dict set groups [$inst getGroup] 1
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$driver eq "" || [dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq "NULL"} continue
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $centre_x) + abs($y - $centre_y) > $limit} {
+      puts [format "patch: %s moved %.1f um to the centre of the %d loads of %s" [$driver getName] \
+        [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}] [llength $xs] [$net getName]]
+      lassign [$driver getLocation] origin_x origin_y
+      $driver setLocation [expr {$origin_x + $centre_x - $x}] [expr {$origin_y + $centre_y - $y}]
+      $driver setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "patch: $moved clock leaf drivers moved to their registers' centre"
+}
+
 global_route -start_incremental
+if {$::env(PATCH_LEAF_CENTRE) ne ""} {
+  centre_leaf_drivers $::env(PATCH_LEAF_CENTRE)
+}
 foreach gate $::env(PATCH_GATES) {
   move_hold_delay_off [get_pins $gate/ENA]
   own_enable_driver [get_pins $gate/ENA]
@@ -445,7 +506,7 @@ if {$margin ne ""} {
   } else {
     repair_timing -setup -setup_margin $margin -sequence sizeup -skip_vt_swap
   }
-  size_port_paths $margin 8.0
+  size_port_paths $margin 8.0 $::env(PATCH_PORT_THRESHOLDS)
 }
 # Ends that now miss hold get padding, up to the level's margin
 # (PATCH_HOLD_MARGIN, 0 unless set), not at the cost of setup slack under

@@ -44,11 +44,11 @@ $(STAGE_DIR)/holds.inputs: $(STAGE_DIR)/ports.odb $(SDC_FILE) $(COMMON_INPUTS) f
 # A level that names clock gates, margins or a utilization for it gets a timing
 # patch (flow/patch.tcl) between the holds stage and the final one, with
 # both corners loaded, as in the ECO.
-FINAL_FROM := $(if $(PATCH_GATES)$(PATCH_SETUP_MARGIN)$(PATCH_HOLD_MARGIN)$(PATCH_MAX_UTILIZATION),patch,holds)
+FINAL_FROM := $(if $(PATCH_GATES)$(PATCH_SETUP_MARGIN)$(PATCH_HOLD_MARGIN)$(PATCH_MAX_UTILIZATION)$(PATCH_LEAF_CENTRE),patch,holds)
 export FINAL_FROM
 $(STAGE_DIR)/patch.inputs $(STAGE_DIR)/patch.odb: export STAGE_CORNERS = slow fast
 $(STAGE_DIR)/patch.inputs: $(STAGE_DIR)/holds.odb $(SDC_FILE) $(COMMON_INPUTS) flow/patch.tcl $(PATCH_SIZING_HOOK) FORCE
-	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS PATCH_GATES PATCH_SETUP_MARGIN PATCH_HOLD_MARGIN PATCH_MAX_UTILIZATION PORT_SETUP_MARGIN)
+	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS PATCH_GATES PATCH_SETUP_MARGIN PATCH_HOLD_MARGIN PATCH_MAX_UTILIZATION PATCH_PORT_THRESHOLDS PATCH_LEAF_CENTRE PORT_SETUP_MARGIN)
 
 # The stage that the final one reads, for CI
 final-from:
