@@ -18,20 +18,24 @@ registers, because the port budgets (300 ps north, 330 ps south) are
 counted from that arrival and not from the ``clk`` pin. The arrival is
 published per corner with each release:
 
-===========  ========  ==================  ======================
-clock        corner    flow, arrival (ps)  sign-off, arrival (ps)
-===========  ========  ==================  ======================
-``clk``      slow      887.9               997.6
-``clk``      fast      570.2               576.1
-``reg_clk``  slow      219.9               not read
-``reg_clk``  fast      141.4               not read
-===========  ========  ==================  ======================
+===========  ========  ========  ==================  ======================
+clock        outline   corner    flow, arrival (ps)  sign-off, arrival (ps)
+===========  ========  ========  ==================  ======================
+``clk``      base      slow      887.9               997.6
+``clk``      base      fast      570.2               576.1
+``reg_clk``  base      slow      219.9               not read
+``reg_clk``  base      fast      141.4               not read
+``clk``      revision  slow      914.0               1,036.2
+``clk``      revision  fast      595.7               609.4
+``reg_clk``  revision  slow      270.7               not read
+``reg_clk``  revision  fast      169.9               not read
+===========  ========  ========  ==================  ======================
 
-The flow's figures come from ``make port-latency`` on the routed top in the
-base outline (r19). Sign-off's are the clock arrival, with its derate, at
-the register that it takes as the ``clk`` ports' reference, from its whole
-run top-base6 on the same layout; that run's reports give no
-``reg_clk`` port path. Sign-off extracts the top with OpenROAD's
+The flow's figures come from ``make port-latency`` on the routed top of
+each outline (base r19, revision r20). Sign-off's are the clock arrival,
+with its derate, at the register that it takes as the ``clk`` ports'
+reference, from its whole runs on the same layouts (top-base6,
+toprev6); those runs' reports give no ``reg_clk`` port path. Sign-off extracts the top with OpenROAD's
 extractor, which gives the top's long clock nets more capacitance than the
 flow's, so its arrivals come later. A neighbour should take sign-off's
 figures.

@@ -65,6 +65,7 @@ r19     obj_tile     revision  final      0         0          0          0     
 r19     spectral     revision  final      0         0          0          0         0      16,021       117,005
 r19     epie_engine  base      final      0         0          0          0         0      8,367        53,138
 r19     epie_engine  revision  final      0         0          0          0         0      8,407        52,005
+r20     epie_engine  revision  final      0         0          0          0         0      8,408        52,010
 ======  ===========  ========  =========  ========  =========  =========  ========  =====  ===========  =======
 
 Synthesis slack is the synthesis tool's estimate of the layout. Area is the
@@ -97,4 +98,5 @@ r16   ``r16_unload_gate_and_rtl_freeze.rst``       unload clock gate; RTL freeze
 r17   ``r17_top_signoff_and_revised_ports.rst``    the base top signed off; the revised top's ports repaired one corner at a time
 r18   ``r18_stop_requests_and_scan_inputs.rst``    stop requests mended at the ports; partitions' scan inputs held; every layout rebuilt
 r19   ``r19_patch_stage_and_revised_outline.rst``  timing patch stage after the holds stage; the base top's timing and clocks closed; the revised tile's drop, spectral's hold and utilization closed
+r20   ``r20_revised_top.rst``                      the revised top signed off: LVT port path cells and clock leaf drivers centred in the patch stage; model notes on host stops
 ====  ===========================================  ============================================================

@@ -19,19 +19,20 @@ epie_engine-base,wire_length_um,910057
 epie_engine-revision,bench_cycles_per_position,4096
 epie_engine-revision,bench_lanes,4
 epie_engine-revision,bench_release_cycles,13
-epie_engine-revision,cell_area_um2,8149.4
+epie_engine-revision,cell_area_um2,8407.78
 epie_engine-revision,core_area_um2,327006
 epie_engine-revision,die_area_um2,327036
 epie_engine-revision,excepted_endpoints,720
 epie_engine-revision,exceptions,11
-epie_engine-revision,hold_slack_ns,0.001107
+epie_engine-revision,hold_slack_ns,0.001419
 epie_engine-revision,max_delays_ns,44.4257
 epie_engine-revision,period_ns,0.7407
 epie_engine-revision,position_lane_cycles,16384
-epie_engine-revision,setup_slack_ns,0.00046
-epie_engine-revision,synth_cells,38132
-epie_engine-revision,timed_endpoints,45854
-epie_engine-revision,wire_length_um,910806
+epie_engine-revision,power_mw,769.31
+epie_engine-revision,setup_slack_ns,0.005062
+epie_engine-revision,synth_cells,37986
+epie_engine-revision,timed_endpoints,45833
+epie_engine-revision,wire_length_um,908222
 obj_tile-base,bench_cycles_per_position,4096
 obj_tile-base,bench_lanes,4
 obj_tile-base,bench_release_cycles,13

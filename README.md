@@ -13,34 +13,34 @@ partitions and one `spectral` partition, with 92 SRAM macros.
 
 ## Targets and results
 
-Figures come from run r19 (commits 8582ecd to the commit that adds
-`runs/r19_patch_stage_and_revised_outline.rst`), in which a timing patch
-stage closed the base top and the revised `spectral`, and the revised
-tile's grid was mended; the base partitions' layouts are those of r18,
-unchanged. A figure from the flow is the flow's own extraction; a sign-off
-figure is from the `signoff` command's run named there. The RTL is that of
-commit a14dfe6.
+Figures come from runs r18 to r20. In r20 (commits bb951cd to the commit
+that adds `runs/r20_revised_top.rst`) the timing patch stage closed the
+revised top, signed off in toprev6 on commit 4a681d9; r19 (8582ecd to
+e9926ff) closed the base top and the revised partitions; the base
+partitions' layouts are those of r18. A figure from the flow is the
+flow's own extraction; a sign-off figure is from the `signoff` command's
+run named there. The RTL is that of commit a14dfe6.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.4 ps (tile-base11), revision +4.6 ps (tile-rev7); `spectral` base +1.3 ps (spectral-base10), revision +11.4 ps (specrev4); top base +0.6 ps (top-base6), revision -1.9 ps on `objout_tready` (toprev-t9) | r18, r19 |
-| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` base +10.3 ps, revision +6.4 ps; `spectral` base +7.2 ps, revision +1.8 ps; top base +0.9 ps, revision +2.4 ps (same runs) | r18, r19 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV, 22 ps setup uncertainty) | no negative slack at sign-off | `obj_tile` base +6.4 ps (tile-base11), revision +4.6 ps (tile-rev7); `spectral` base +1.3 ps (spectral-base10), revision +11.4 ps (specrev4); top base +0.6 ps (top-base6), revision +5.1 ps (toprev6) | r18 to r20 |
+| hold, all corners (8 ps uncertainty) | no negative slack | `obj_tile` base +10.3 ps, revision +6.4 ps; `spectral` base +7.2 ps, revision +1.8 ps; top base +0.9 ps, revision +1.4 ps (same runs) | r18 to r20 |
 | throughput | cycles a position x lanes <= 16,384 | 4,096 x 4 = 16,384 | bench `workload` |
 | release latency (requirement 5) | <= 16 cycles | 13 | bench `overlap_chain` |
 | utilization, base outline | 60% a partition | routed: `obj_tile` 55.4% (macro-limited), `spectral` 59.9% | r18 |
 | utilization, revised outline | <= 66% | routed: `obj_tile` 61.0%; `spectral` 65.90% | r19 |
 | channels between partitions | <= 12 um | 12 um | floorplan check |
-| SLVT share | <= 35% of cells, checked by CI and `make signoff` | routed: `obj_tile` 32.3% (base), 32.1% (revision); `spectral` 32.7%, 33.0%; top 25.6%, 32.6% | r18, r19 |
+| SLVT share | <= 35% of cells, checked by CI and `make signoff` | routed: `obj_tile` 32.3% (base), 32.1% (revision); `spectral` 32.7%, 33.0%; top 25.6%, 32.5% | r18 to r20 |
 | scan chains | <= 2,500 flops | tile 1,505; shift simulation and the scan control check pass on every chain of the routed tile, `spectral` and top (33 chains) | CI |
 | scan inputs in shift | hold at the partitions' first flops | +83.9 ps, flat timing of the base top at the fast corner | r19 |
-| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` base 0.67% on VSS (tile-base11), revision 0.95% on VDD (tile-rev7); `spectral` base 0.79% on VSS (spectral-base10), revision 0.79% on VDD (specrev4); top base 1.90% on VDD (top-base6, with both base partitions' power); the revised top's is unmeasured (no whole run on the r19 layouts) | r18, r19 |
-| coverage | 90% of lines and branches | passes at every level (tile-base11, spectral-base10, top-base6, tile-rev7, specrev4, CI) | r18, r19 |
+| static IR drop | <= 3% (1% a partition, 2% at the top) | `obj_tile` base 0.67% on VSS (tile-base11), revision 0.95% on VDD (tile-rev7); `spectral` base 0.79% on VSS (spectral-base10), revision 0.79% on VDD (specrev4); top base 1.90% on VDD (top-base6), revision 1.80% on VDD (toprev6), each with its partitions' power | r18 to r20 |
+| coverage | 90% of lines and branches | passes at every level (tile-base11, spectral-base10, top-base6, tile-rev7, specrev4, toprev6, CI) | r18 to r20 |
 | size | about 310,000 cells, 92 SRAMs | 237,353 cells synthesized at LANES = 4 (tile 25,401 x 4, `spectral` 97,763, top 37,986); 92 SRAMs | r18 |
-| sign-off | SIGNOFF PASS at every level, both outlines | base: `obj_tile` PASS (tile-base11), `spectral` PASS (spectral-base10), top PASS (top-base6); revision: `obj_tile` PASS (tile-rev7), `spectral` PASS (specrev4), top not run whole (its timing misses setup by 1.9 ps, toprev-t9) | r18, r19 |
+| sign-off | SIGNOFF PASS at every level, both outlines | base: `obj_tile` PASS (tile-base11), `spectral` PASS (spectral-base10), top PASS (top-base6); revision: `obj_tile` PASS (tile-rev7), `spectral` PASS (specrev4), top PASS (toprev6) | r18 to r20 |
 
 ## What is closed and what is open
 
-The base outline is signed off at every level on the RTL of a14dfe6. The revised outline's partitions are signed off; the revised top is not. The figures here are from runs r18 and r19.
+Both outlines are signed off at every level on the RTL of a14dfe6. The figures here are from runs r18 to r20.
 
 Closed:
 
@@ -72,19 +72,21 @@ Closed:
   onto the rows' first sites), and `SIGNOFF PASS spectral-revision: 27
   passed` (specrev4: setup +11.4 ps, hold +1.8 ps, drop 0.79% on VDD,
   220.0 mW, 65.90% routed), closed by the patch stage's hold repair at
-  both corners and its area and design-rule passes.
+  both corners and its area and design-rule passes. The revised top:
+  `SIGNOFF PASS epie_engine-revision: 29 passed` (toprev6: setup
+  +5.1 ps, hold +1.4 ps, drop 1.80% on VDD and 1.32% on VSS with every
+  partition's power, 769.3 mW), over tile-rev7 and specrev4, which its
+  `levels` check took. Its patch stage (r20) gives port paths LVT masters
+  of their buffers and delay cells where RVT ones leave an end short, and
+  moves clock leaf drivers that stand over 5 um from their registers'
+  centre there (clock slew 60.9 ps before, 37.8 ps after).
+- The reference model's notes on stops of the host agree with the engine
+  specification (r20).
 - SLVT share held to 35% by CI and `make signoff`; coverage and mutants
   run in CI at every level.
 
 Open:
 
-- The revised top: laid out on the r19 partitions, sign-off's timing
-  misses setup by 1.9 ps on `objout_tready` into `u_xfer.occupancy[1]`,
-  whose path carries four hold buffers that its hold at the fast corner
-  needs (+2.4 ps there, toprev-t9), and its clock slew at TT is 60.9 ps
-  against 60 on six hub register clock pins. It has no whole run on these
-  layouts, so its `levels` check and its drop with every partition's
-  power are not measured (`signoff/pending`).
 - The bench's runs take 82 s together under sign-off's load, against the
   40 s that sign-off asks for (top-base6), and about 34 s on a quiet
   machine.
@@ -93,8 +95,10 @@ Open:
   less load on long wires (r14, r17). Margins in the ports and patch
   stages stand in for it (r19 names them). `spectral` base's flow reads
   -1.8 ps on `df_data[88]`, where sign-off passes. The base top passes
-  sign-off by 0.6 ps of setup and 0.9 ps of hold, and the revised tile's
-  drop on VDD is 0.95% against 1%.
+  sign-off by 0.6 ps of setup and 0.9 ps of hold, the revised top by
+  5.1 and 1.4 ps, both on `objout_tready`'s paths, whose closure at the
+  revised top moved with where the clock tree landed (r20); the revised
+  tile's drop on VDD is 0.95% against 1%.
 - Mutant survivors: three of the top's four cannot be caught by any bench
   run; `spectral`'s six and the tile's three have no better test yet
   (tb/README.rst).
@@ -103,13 +107,11 @@ Open:
   `keep_port_registers`; the holds stage's delay-cell walk repeats the
   ports stage's, and the patch stage's port path walks repeat it again;
   the RTL repeats a `reset_seen` flag in nine modules.
-- CI: `.ci/run` was not run on a clean clone of the r19 commits in this
-  session (it last passed on b397446, r18). In the working build the base
-  top's patch and final stages rebuild the signed-off layout exactly, and
-  its final netlist passes the equivalence check (EQUIVALENT) and the scan
-  shift of all 33 chains. CI's new step that counts the patch's router
-  violations (`patch_drc` in `scripts/ci_flow.sh`) has not been run, nor
-  seen to fail on a bad report; the reports it reads hold 0 violations.
+- CI: `.ci/run` passes on a clean clone of a2e708a with an empty HOME
+  (exit 0, 3,614 s of steps, none failed); the later commits change the
+  pending list, pictures and documents only. Its `patch_drc` step was
+  seen to fail on a report with a violation and on a missing report, run
+  by hand on made-up reports (r20); no CI step runs that self-test.
 
 ## Building and testing
 
