@@ -143,9 +143,10 @@ PATCH_MAX_UTILIZATION_spectral_revision := 65.9
 # missed setup by 1.9 ps behind an RVT delay cell that its hold at the fast
 # corner did not need whole (timing run toprev-t9)
 PATCH_PORT_THRESHOLDS_epie_engine_revision := L
-# and its leaf buffers further than 5 um from their registers' centre are
-# moved there on the routed layout (flow/patch.tcl): one 10.4 um off gave
-# 60.9 ps of clock slew at TT against 60 (timing run toprev-t9)
+# The revised top's clock leaf drivers further than 5 um from their
+# registers' centre move there on the routed layout (flow/patch.tcl): one
+# 10.4 um off gave 60.9 ps of clock slew at TT against 60 (timing run
+# toprev-t9)
 PATCH_LEAF_CENTRE_epie_engine_revision := 5
 # The top's nets at the tiles' pins, and its core reset, run along the
 # corridor. They keep to M4 and up, so that each long run takes M4 or M6.

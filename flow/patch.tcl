@@ -133,8 +133,10 @@ proc move_hold_delay_off {end} {
 # top-base-t3). Where a level lists faster thresholds (L, then SL), the
 # same masters in those come after the cell's own: at the revised top
 # u_xfer.occupancy[1] missed setup by 1.9 ps in sign-off behind an RVT
-# delay cell of 50 ps, where a smaller cell broke hold and the end held
-# by 7.7 ps at the fast corner (timing run toprev-t9).
+# delay cell of 50 ps at the slow corner, which this pass kept, as each
+# smaller RVT cell took the end's hold under the target here (timing run
+# toprev-t9; an OpenSTA probe of that run's layout read the end's hold at
+# the fast corner at +7.7 ps).
 proc size_port_paths {setup_margin hold_target {faster {}}} {
   set delays {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   set buffers {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
@@ -440,9 +442,10 @@ proc recover_area {limit margin} {
 
 # Moves the driver of each clock leaf whose registers all stand in one
 # region to its registers' centre, where it stands further away than the
-# limit (um), before the timing passes below see the new arrivals. The
-# clock tree stage does the same at a limit of its own (CLOCK_LEAF_CENTRE);
-# done here, the rest of the routed layout stays as it was. At the revised
+# limit (um). The clock tree stage does the same at a limit of its own
+# (CLOCK_LEAF_CENTRE); done here, the rest of the routed layout stays as
+# it was. The timing passes below still time the moved leaves on their
+# old wires, until this stage's routing and extraction at its end. At the revised
 # top a BUFx24 10.4 um from its 40 hub registers' centre, at the east end
 # of their 14 um row, gave the far ones 60.9 ps of clock slew at TT
 # against 60, and the near ones 32 ps (timing run toprev-t9); moved by the

@@ -41,9 +41,9 @@ $(STAGE_DIR)/holds.inputs $(STAGE_DIR)/holds.odb: export STAGE_CORNERS = fast
 $(STAGE_DIR)/holds.inputs: $(STAGE_DIR)/ports.odb $(SDC_FILE) $(COMMON_INPUTS) flow/holds.tcl FORCE
 	$(call input_sums,$(STAGE_SETTINGS) SINGLE_CORNER_REPAIR HOLD_RECOVERY_MARGIN)
 
-# A level that names clock gates, margins or a utilization for it gets a timing
-# patch (flow/patch.tcl) between the holds stage and the final one, with
-# both corners loaded, as in the ECO.
+# A level that names clock gates, margins, a utilization or a clock leaf
+# limit for it gets a timing patch (flow/patch.tcl) between the holds stage
+# and the final one, with both corners loaded, as in the ECO.
 FINAL_FROM := $(if $(PATCH_GATES)$(PATCH_SETUP_MARGIN)$(PATCH_HOLD_MARGIN)$(PATCH_MAX_UTILIZATION)$(PATCH_LEAF_CENTRE),patch,holds)
 export FINAL_FROM
 $(STAGE_DIR)/patch.inputs $(STAGE_DIR)/patch.odb: export STAGE_CORNERS = slow fast
