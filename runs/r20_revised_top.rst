@@ -29,8 +29,9 @@ toprev-t9 (r19) missed two checks on the layout of r19:
   same constraints, read that end's hold at +7.7 ps (the +2.4 ps of the
   run is ``occupancy[0]``'s). Its path carries four hold buffers, among
   them an RVT HB2xp67 of 50.6 ps at SS and 23.5 ps at FF. The patch stage
-  tries only the cell's own threshold (here an RVT BUFx2 and HB1xp67),
-  kept the HB2xp67, and stopped at +5.6 ps in its view.
+  tried only the cell's own threshold (an RVT BUFx2 and HB1xp67, each of
+  which took the end's hold under its target), kept the HB2xp67, and
+  stopped at +5.6 ps in its view.
 - clock slew 60.9 ps at TT against 60 on six hub register clock pins.
   The leaf ``clknet_leaf_215_clk`` (40 registers of ``u_tile2`` and
   ``u_tile3`` in the corridor, 772 to 786 um in x) was driven by a BUFx24
@@ -57,8 +58,10 @@ stages before it unchanged (the patch stage started from -24.9 ps and
   changed on port paths (95 in r19); SLVT 32.5%.
 - ``PATCH_LEAF_CENTRE`` (the revised top: 5 um): leaf drivers further than
   that from their registers' centre move there on the routed layout,
-  before the timing passes. Seven moved, 5.2 to 11.3 um, all in the
-  corridor (``clkbuf_leaf_157`` to ``160`` and ``215`` to ``217``).
+  ahead of the timing passes, which time them on their old wires until
+  the stage routes and extracts at its end. Seven moved, 5.2 to 11.3 um,
+  all in the corridor (``clkbuf_leaf_157`` to ``160`` and ``215`` to
+  ``217``).
 
 Flow final: setup and hold met (0 ps WNS and TNS), 52,010 cells, 81.98%
 of the core (macros included), no router violations after the patch.
@@ -95,9 +98,9 @@ the RTL (EQUIVALENT with ``scan_en`` held at 0) and all 33 chains shift
 Whole run
 =========
 
-toprev6, whole (``--record``), the only whole run, on a checkout of 4a681d9 (CI's
-clean clone ran its last minutes beside it), with tile-rev7 and specrev4
-present::
+toprev6, whole (``--record``), the only whole run at the time, on a
+checkout of 4a681d9 (CI's clean clone ran its last minutes beside it),
+with tile-rev7 and specrev4 present::
 
     PASS  slack        42 of 42 items passed, 372 s
     PASS  clocks       16 of 16 items passed, 1286 s
@@ -121,8 +124,12 @@ CI
 
 ``.ci/run`` on a clean clone of a2e708a with an empty HOME: exit 0,
 3,614 s of steps, no step failed (60 min in all; toprev-t10 ran beside
-its first half, and toprev6 beside its last minutes). The later commits change the pending list, the
-pictures and documents only.
+its first half, and toprev6 beside its last minutes). Again on a clean
+clone of 21203a1, which changes only comments in the flow after toprev6
+(the three patched layouts rebuilt in the working build to the GDS of
+top-base6, specrev4 and toprev6), alone: exit 0, 3,706 s of steps, no
+step failed, and the clone's base top came out with the final.def of
+top-base6 (3ceaf548). The later commits change documents only.
 
 CI's ``patch_drc`` step (``scripts/ci_flow.sh``) had not been seen to fail.
 Its function and the two it calls were run from an export of bb951cd on
