@@ -2,7 +2,8 @@
 r20: the revised top, model notes, CI
 ======================================
 
-Commits bb951cd to the commit that adds this record. The RTL is that of
+Commits from bb951cd on (the record itself came in 1166e29 and was
+completed after CI in the commits that follow). The RTL is that of
 a14dfe6, as in r18 and r19. Figures are from the flow's stage summaries or
 from the sign-off runs named with them; a timing run is ``signoff run ...
 --only slack,clocks``, a whole run is ``signoff run ... --record``.

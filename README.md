@@ -13,8 +13,8 @@ partitions and one `spectral` partition, with 92 SRAM macros.
 
 ## Targets and results
 
-Figures come from runs r18 to r20. In r20 (commits bb951cd to the commit
-that adds `runs/r20_revised_top.rst`) the timing patch stage closed the
+Figures come from runs r18 to r20. In r20 (commits from bb951cd on,
+recorded in `runs/r20_revised_top.rst`) the timing patch stage closed the
 revised top, signed off in toprev6 on commit 4a681d9; r19 (8582ecd to
 e9926ff) closed the base top and the revised partitions; the base
 partitions' layouts are those of r18. A figure from the flow is the
