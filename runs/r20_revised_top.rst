@@ -159,3 +159,6 @@ Weaknesses found in this run
   settings read off one run each (toprev-t9).
 - The leaf move is judged on distance, not on the slew that sign-off
   measures at TT, which the flow's two corners do not load.
+- ``centre_leaf_drivers`` in the patch stage repeats the clock tree
+  stage's leaf-centre loop; sharing it would edit ``flow/cts.tcl`` and
+  rerun every top's clock tree.
