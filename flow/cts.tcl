@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/clock_leaves.tcl
 open_stage place
 if {$::env(PLACE_OPTIONS_HOOK) ne ""} {
   source $::env(PLACE_OPTIONS_HOOK)
@@ -58,28 +59,10 @@ set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
 if {$::env(CLOCK_LEAF_CENTRE) ne ""} {
   set limit [expr {round($::env(CLOCK_LEAF_CENTRE) * 1000)}]
   set moved 0
-  foreach net [$block getNets] {
-    if {![string match clknet_leaf_* [$net getName]]} continue
-    set driver ""
-    set groups {}
-    set xs {}
-    set ys {}
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-        continue
-      }
-      dict set groups [[$pin getInst] getGroup] 1
-      lassign [object_centre [$pin getInst]] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {$driver eq "" || [dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq "NULL"} continue
-    [lindex [dict keys $groups] 0] addInst $driver
-    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lassign [object_centre $driver] x y
-    if {abs($x - $centre_x) + abs($y - $centre_y) > $limit} {
+  foreach leaf [region_leaves] {
+    lassign $leaf - driver group centre_x centre_y distance
+    $group addInst $driver
+    if {$distance > $limit} {
       $driver setLocation $centre_x $centre_y
       $driver setPlacementStatus PLACED
       incr moved

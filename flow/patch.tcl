@@ -14,6 +14,8 @@
 # the ends that then miss hold.
 
 source flow/setup.tcl
+source flow/scan.tcl
+source flow/clock_leaves.tcl
 open_stage holds
 set_wire_rc -clock -layer M5
 
@@ -452,40 +454,18 @@ proc recover_area {limit margin} {
 # clock tree stage at 5 um, 19 leaves moved and the top's stages came out
 # 14 ps short of setup on objout_tready's paths.
 proc centre_leaf_drivers {limit} {
-  set block [ord::get_db_block]
   set limit [expr {round($limit * 1000)}]
   set moved 0
-  foreach net [$block getNets] {
-    if {![string match clknet_leaf_* [$net getName]]} continue
-    set driver ""
-    set groups {}
-    set xs {}
-    set ys {}
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-        continue
-      }
-      set inst [$pin getInst]
-      dict set groups [$inst getGroup] 1
-      set box [$inst getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {$driver eq "" || [dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq "NULL"} continue
-    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set box [$driver getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {abs($x - $centre_x) + abs($y - $centre_y) > $limit} {
-      puts [format "patch: %s moved %.1f um to the centre of the %d loads of %s" [$driver getName] \
-        [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}] [llength $xs] [$net getName]]
-      lassign [$driver getLocation] origin_x origin_y
-      $driver setLocation [expr {$origin_x + $centre_x - $x}] [expr {$origin_y + $centre_y - $y}]
-      $driver setPlacementStatus PLACED
-      incr moved
-    }
+  foreach leaf [region_leaves] {
+    lassign $leaf net driver - centre_x centre_y distance loads
+    if {$distance <= $limit} continue
+    puts [format "patch: %s moved %.1f um to the centre of the %d loads of %s" [$driver getName] \
+      [expr {$distance / 1000.0}] $loads [$net getName]]
+    lassign [object_centre $driver] x y
+    lassign [$driver getLocation] origin_x origin_y
+    $driver setLocation [expr {$origin_x + $centre_x - $x}] [expr {$origin_y + $centre_y - $y}]
+    $driver setPlacementStatus PLACED
+    incr moved
   }
   puts "patch: $moved clock leaf drivers moved to their registers' centre"
 }

@@ -17,7 +17,7 @@ patch: $(STAGE_DIR)/patch.odb
 final: $(STAGE_DIR)/final.odb
 gds: $(STAGE_DIR)/final.gds
 
-$(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/place.odb $(SDC_FILE) $(COMMON_INPUTS) flow/cts.tcl flow/scan.tcl \
+$(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/place.odb $(SDC_FILE) $(COMMON_INPUTS) flow/cts.tcl flow/scan.tcl flow/clock_leaves.tcl \
     $(PLACE_OPTIONS_HOOK) $(CTS_HOOK) $(DESIGN_REPAIR_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS PORT_REGISTER_LEAD PORT_REGISTER_INPUTS CLOCK_BUFFER_SPREAD CLOCK_LEAF_CENTRE)
 
@@ -47,7 +47,8 @@ $(STAGE_DIR)/holds.inputs: $(STAGE_DIR)/ports.odb $(SDC_FILE) $(COMMON_INPUTS) f
 FINAL_FROM := $(if $(PATCH_GATES)$(PATCH_SETUP_MARGIN)$(PATCH_HOLD_MARGIN)$(PATCH_MAX_UTILIZATION)$(PATCH_LEAF_CENTRE),patch,holds)
 export FINAL_FROM
 $(STAGE_DIR)/patch.inputs $(STAGE_DIR)/patch.odb: export STAGE_CORNERS = slow fast
-$(STAGE_DIR)/patch.inputs: $(STAGE_DIR)/holds.odb $(SDC_FILE) $(COMMON_INPUTS) flow/patch.tcl $(PATCH_SIZING_HOOK) FORCE
+$(STAGE_DIR)/patch.inputs: $(STAGE_DIR)/holds.odb $(SDC_FILE) $(COMMON_INPUTS) flow/patch.tcl flow/scan.tcl flow/clock_leaves.tcl \
+    $(PATCH_SIZING_HOOK) FORCE
 	$(call input_sums,$(STAGE_SETTINGS) FAST_LIBS PATCH_GATES PATCH_SETUP_MARGIN PATCH_HOLD_MARGIN PATCH_MAX_UTILIZATION PATCH_PORT_THRESHOLDS PATCH_LEAF_CENTRE PORT_SETUP_MARGIN)
 
 # The stage that the final one reads, for CI
