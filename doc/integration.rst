@@ -35,9 +35,9 @@ The flow's figures come from ``make port-latency`` on the routed top of
 each outline (base r19, revision r20). Sign-off's are the clock arrival,
 with its derate, at the register that it takes as the ``clk`` ports'
 reference, from its whole runs on the same layouts (top-base6,
-toprev6); those runs' reports give no ``reg_clk`` port path. Sign-off extracts the top with OpenROAD's
-extractor, which gives the top's long clock nets more capacitance than the
-flow's, so its arrivals come later. A neighbour should take sign-off's
+toprev6); those runs' reports give no ``reg_clk`` port path. Sign-off
+extracts the top with OpenROAD's extractor, which gives the top's long
+clock nets more capacitance than the flow's, so its arrivals come later. A neighbour should take sign-off's
 figures.
 
 The revised outline gives the frame pre-processor a strip 18.9 um deep along

@@ -159,6 +159,9 @@ Weaknesses found in this run
   settings read off one run each (toprev-t9).
 - The leaf move is judged on distance, not on the slew that sign-off
   measures at TT, which the flow's two corners do not load.
-- ``centre_leaf_drivers`` in the patch stage repeats the clock tree
-  stage's leaf-centre loop; sharing it would edit ``flow/cts.tcl`` and
-  rerun every top's clock tree.
+- ``centre_leaf_drivers`` in the patch stage had first copied the clock
+  tree stage's loop over the leaves held in one region; both now call
+  ``region_leaves`` (``flow/clock_leaves.tcl``). Every level's clock tree
+  stage and the three patched levels reran on that change and gave the
+  same ``cts.odb``, ``final.def`` and ``final.gds`` at all six
+  level-outlines.

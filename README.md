@@ -106,7 +106,6 @@ Open:
   repeats `lead_tap`; the top's `keep_registers` repeats the floorplan's
   `keep_port_registers`; the holds stage's delay-cell walk repeats the
   ports stage's, and the patch stage's port path walks repeat it again;
-  the patch stage's leaf move repeats the clock tree stage's;
   the RTL repeats a `reset_seen` flag in nine modules.
 - CI: `.ci/run` passes on a clean clone of 21203a1 with an empty HOME
   (exit 0, 3,706 s of steps, none failed), and its base top rebuilds to
