@@ -130,7 +130,11 @@ clone of 21203a1, which changes only comments in the flow after toprev6
 (the three patched layouts rebuilt in the working build to the GDS of
 top-base6, specrev4 and toprev6), alone: exit 0, 3,706 s of steps, no
 step failed, and the clone's base top came out with the final.def of
-top-base6 (3ceaf548). The later commits change documents only.
+top-base6 (3ceaf548). Once more on a clean clone of 5e05cc7, after the
+clock leaf procedure was shared, alone: exit 0, 2,655 s of steps, no step
+failed, and the clone's base tile, ``spectral`` and top came out with the
+final.def of tile-base11, spectral-base10 and top-base6. The later
+commits change documents only.
 
 CI's ``patch_drc`` step (``scripts/ci_flow.sh``) had not been seen to fail.
 Its function and the two it calls were run from an export of bb951cd on

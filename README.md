@@ -107,10 +107,11 @@ Open:
   `keep_port_registers`; the holds stage's delay-cell walk repeats the
   ports stage's, and the patch stage's port path walks repeat it again;
   the RTL repeats a `reset_seen` flag in nine modules.
-- CI: `.ci/run` passes on a clean clone of 21203a1 with an empty HOME
-  (exit 0, 3,706 s of steps, none failed), and its base top rebuilds to
-  the signed-off layout (final.def as in top-base6); the later commits
-  change documents only. Its `patch_drc` step was seen to fail on a report
+- CI: `.ci/run` passes on a clean clone of 5e05cc7 with an empty HOME
+  (exit 0, 2,655 s of steps, none failed), and its base tile, `spectral`
+  and top rebuild to the signed-off layouts (final.def as in tile-base11,
+  spectral-base10 and top-base6); the later commits change documents
+  only. Its `patch_drc` step was seen to fail on a report
   with a violation and on a missing report, run by hand on made-up reports
   (r20); no CI step runs that self-test.
 
